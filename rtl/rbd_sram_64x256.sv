@@ -1,0 +1,25 @@
+// 64x256 single-port SRAM
+module rbd_sram_64x256 (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  // hold the macro idle in scan shift
+  logic enable;
+  assign enable = ce & ~scan_mode;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
