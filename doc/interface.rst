@@ -84,7 +84,8 @@ specification, Framing and errors) and changes nothing else.
   accepted by the boundary sink, or 40 rows are admitted but not yet taken
   by the fit,
 - after a row's last beat, until max(B + 6, 22) cycles have passed since
-  the row's first beat was taken.
+  the row's first beat was taken, and until max(7, 23 - B) cycles have
+  passed since the row's last beat was taken.
 
 Within a row the block takes one beat a cycle while ``disp_tvalid`` is
 high. With the source always valid and the sink always ready, a row of

@@ -281,7 +281,11 @@ fit             rows admitted minus fit items taken by ``u_fit`` < 40
 =============== ==============================================================
 
 After a row's last beat ``disp_tready`` stays low so that the first beats
-of consecutive rows are at least max(B + 6, 22) cycles apart. With the
+of consecutive rows are at least max(B + 6, 22) cycles apart, and the next
+row's first beat is taken no sooner than max(7, 23 - B) cycles after the
+row's last beat. The second rule keeps the ends of consecutive rows at
+least 22 cycles apart when the source stalls inside a row, which the
+traceback needs. With the
 source always valid and the sink always ready, a 1,024-column row takes
 exactly 70 cycles and a 256-column row 22. Four 768-row maps of 1,024
 columns then take 215,040 cycles, within the 300,000-cycle deadline.
@@ -386,7 +390,11 @@ reached by the stated traffic.
 
 A traceback read returns the newest matching word of the delay line, then
 of the store queue (queue entries are older than line entries), and only
-then the macro's word.
+then the macro's word. A word matches only if it entered the delay line
+before the row minimum that started the walk. This matters because the
+walk's last read (row y-15) shares its ring slot with row y+1, whose first
+words are already in the line while the walk runs, and the next map's
+row 0 can meet the walk in the same way.
 
 Traceback and flush
 -------------------
