@@ -365,7 +365,8 @@ fabric is in reset are kept, the newest of each camera pair, and one that
 replaced an older result of its pair (including one whose transfer the
 reset cut) carries the lost mark. They cross in camera pair order once the
 fabric is out of reset, and each reaches its bank once. A result already in
-its bank when the reset takes effect is cleared with it. While the fabric
-reset is asserted, ``ahb_hreadyout`` is high, reads return 0, writes are
-ignored and ``ahb_irq`` is low. The first transfer after the reset is
-served normally.
+its bank when the reset takes effect is cleared with it. The fabric
+reset is in effect until the fifth rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises. During that time ``ahb_hreadyout`` is low and
+``ahb_irq`` is low, and the first transfer whose address phase follows the
+fifth edge is served normally.

@@ -137,9 +137,17 @@ SEQ) are high. IDLE and BUSY transfers are ignored with a zero-wait OKAY.
   ignores writes, and so does a write to a read-only register.
 - ``ahb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, from a register, so it
   follows a change of either by one cycle.
-- While the fabric reset is asserted, ``ahb_hreadyout`` is high, reads
-  return 0, writes are ignored and ``ahb_irq`` is low. The first transfer
-  after the reset ends is served normally.
+- The fabric reset is in effect from the fall of ``fabric_rst_n`` until the
+  fifth rising edge of ``fabric_clk`` after it rises (two synchronizer
+  stages, two retiming stages and the register of ``ahb_hreadyout``).
+  During that time ``ahb_hreadyout`` is low, so no transfer completes while
+  the register file is in reset, and ``ahb_irq`` is low. The bridge must
+  not start a transfer to the block before the reset ends, since a data
+  phase that another slave's HREADY lets through is lost. The first
+  transfer whose address phase follows the fifth edge is served normally.
+  Note that this holds ``ahb_hreadyout`` low during reset, where AMBA
+  recommends high, so that no port accepts a transfer while the logic
+  behind it is in reset.
 
 Registers
 =========

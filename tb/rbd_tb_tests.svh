@@ -1,0 +1,525 @@
+// rbd testbench runs
+
+  // ------------------------------------------------------------------
+  // shared steps of the runs
+  // ------------------------------------------------------------------
+
+  // wait until a row of a map has entered
+  task automatic wait_row(input int map, input int row);
+    int beat;
+    beat = map_first_beat[map] + row * (map_beats[map] / map_rows[map]);
+    while (u_source.last_accepted < beat)
+      wait_core(1);
+  endtask
+
+  // interrupt status against the bits that must and must not be set
+  task automatic check_irq_status(input logic [5:0] set, input logic [5:0] clear, input string what);
+    logic [31:0] status;
+    read(IRQ_STATUS, status);
+    if ((status[5:0] & set) != set || (status[5:0] & clear) != '0)
+      fail($sformatf("%s: IRQ_STATUS 0x%02h, bits 0x%02h must be set and 0x%02h clear", what, status[5:0], set, clear));
+  endtask
+
+  task automatic clear_irq_status();
+    write(IRQ_STATUS, 32'h3f);
+  endtask
+
+  // core reset alone, with the streams' hold rule relaxed while it is asserted
+  task automatic core_reset_pulse(input int cycles);
+    u_sink.hold_check = 0;
+    core_rst_n = 1'b0;
+    #(cycles * core_period);
+    core_rst_n = 1'b1;
+    wait_core(2);
+    u_sink.hold_check = 1;
+  endtask
+
+  task automatic fabric_reset_pulse(input int cycles);
+    fabric_rst_n = 1'b0;
+    #(cycles * fabric_period);
+    fabric_rst_n = 1'b1;
+    results_seen = 0;
+  endtask
+
+  // expect nothing more of a map that a core reset cut off
+  task automatic abort_map(input int map);
+    map_aborted[map] = 1'b1;
+    u_sink.expect_from(map_first_bnd[map + 1], map_first_bnd[maps - 1] + map_bnd[maps - 1] - map_first_bnd[map + 1]);
+    u_source.restart(map_first_beat[map + 1]);
+    if (result_next == map)
+      result_next++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // maps in order: smoke, minima_late, maps_pairs
+  // ------------------------------------------------------------------
+  task automatic test_maps();
+    start_test();
+    run_maps(0, maps - 1);
+    finish_maps(maps - 1);
+    check_irq_status(6'b100001, 6'b011110, "after the last map");
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // sustained 1,024-column rows
+  // ------------------------------------------------------------------
+  task automatic test_workload();
+    real period;
+    start_test();
+    run_maps(0, maps - 1);
+    finish_maps(maps - 1);
+    period = row_period(0, 4, map_rows[0] - 1);
+    $display("workload: %0d rows of %0d columns, %0.2f cycles a row", map_rows[0], map_width[0], period);
+    $display("FIGURE row_cycles %0.2f", period);
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // 16, 256 and 1,024 columns
+  // ------------------------------------------------------------------
+  task automatic test_widths();
+    real period;
+    start_test();
+    run_maps(0, maps - 1);
+    finish_maps(maps - 1);
+    for (int map = 0; map < maps; map++) begin
+      period = row_period(map, 4, map_rows[map] - 1);
+      $display("widths: %0d columns, %0.2f cycles a row", map_width[map], period);
+      $display("FIGURE row_cycles_%0d %0.2f", map_width[map], period);
+      if (period > (map_width[map] / 16 + 6 > 22 ? map_width[map] / 16 + 6 : 22))
+        fail($sformatf("%0d-column rows take %0.2f cycles", map_width[map], period));
+    end
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // random stalls on both streams
+  // ------------------------------------------------------------------
+  task automatic test_stalls();
+    start_test();
+    u_source.stall_percent = 30;
+    u_sink.ready_percent = 50;
+    fork
+      begin
+        wait_row(0, 17);
+        // Hold the sink long enough for 32 queued rows to stop the input.
+        u_sink.ready_percent = 0;
+        wait_core(1000);
+        u_sink.ready_percent = 80;
+        wait_row(1, 3);
+        u_source.stall_percent = 70;
+        u_sink.ready_percent = 20;
+        wait_row(1, 12);
+        u_source.stall_percent = 10;
+        u_sink.ready_percent = 95;
+      end
+    join_none
+    run_maps(0, maps - 1);
+    finish_maps(maps - 1);
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // tlast early and late, tuser in mid-map and missing
+  // ------------------------------------------------------------------
+  task automatic test_framing();
+    start_test();
+    run_maps(0, maps - 1);
+    finish_maps(maps - 1);
+    check_irq_status(6'b001001, 6'b010110, "after the framing errors");
+    clear_irq_status();
+    check_irq_status(6'b000000, 6'b111111, "after clearing");
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // commits in mid-map, while pending and while the core is in reset
+  // ------------------------------------------------------------------
+  task automatic test_commit_reset();
+    logic [31:0] status;
+    start_test();
+
+    // map 0, then map 1's setting committed twice in mid-map
+    commit_map(0);
+    clear_irq_status();
+    u_source.limit = map_first_beat[0] + map_beats[0];
+    wait_row(0, 5);
+    write_registers(1);
+    u_ahb.add(1'b1, 1'b1, CTRL, 32'h1);
+    u_ahb.add(1'b1, 1'b1, CTRL, 32'h1);
+    u_ahb.add(1'b1, 1'b1, PENALTY, 32'hee);
+    u_ahb.run();
+    u_ahb.check_waits(3);
+    check_irq_status(6'b000010, 6'b000100, "second commit while pending");
+    wait_commit("mid-map commit");
+    check_irq_status(6'b100010, 6'b000100, "mid-map commit taken");
+    clear_irq_status();
+    u_source.limit = map_first_beat[1] + map_beats[1];
+    finish_maps(1);
+
+    // commit while the core is in reset
+    u_sink.hold_check = 0;
+    core_rst_n = 1'b0;
+    wait_core(CORE_RESET_CYCLES);
+    wait_fabric(4);
+    read(STATUS, status);
+    if (!status[1])
+      fail("STATUS does not report the core in reset");
+    write_registers(2);
+    write(CTRL, 32'h1);
+    u_source.limit = map_first_beat[2] + map_beats[2];
+    wait_fabric(4);
+    core_rst_n = 1'b1;
+    wait_core(2);
+    u_sink.hold_check = 1;
+    wait_fabric(80);
+    read(STATUS, status);
+    if (status[0])
+      fail("commit made in core reset still pending 80 cycles after the reset");
+    if (!status[2])
+      fail("commit made in core reset did not cross after the reset");
+    check_irq_status(6'b100000, 6'b000100, "commit taken after core reset");
+    while (!map_started(2))
+      wait_core(4);
+    run_maps(3, 3);
+    finish_maps(3);
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // register access, wait states, interrupts and result banks
+  // ------------------------------------------------------------------
+  task automatic test_ahb_irq();
+    logic [31:0] data;
+    bit pulse_seen;
+    int taken_edge;
+    int last_kept;
+    start_test();
+
+    // identity, control and read-only registers
+    expect_read(ID, ID_VALUE, '1, "ID");
+    expect_read(CTRL, 32'h0, '1, "CTRL reads 0");
+    write(ID, 32'h0);
+    expect_read(ID, ID_VALUE, '1, "ID after a write");
+    write(MAP_COUNT, 32'h55);
+    expect_read(MAP_COUNT, 32'h0, '1, "MAP_COUNT after a write");
+    expect_read(STATUS, 32'h0, 32'h7, "STATUS with no commit");
+
+    // writable set read back, byte and halfword lanes
+    write(FIT_K1, 32'h11223344);
+    expect_read(FIT_K1, 32'h11223344, '1, "FIT_K1");
+    u_ahb.add(1'b1, 1'b1, FIT_K1 + 12'd1, 32'h0000aa00, 3'd0);
+    u_ahb.add(1'b1, 1'b1, FIT_K1 + 12'd2, 32'hbeef0000, 3'd1);
+    u_ahb.add(1'b1, 1'b0, FIT_K1, '0);
+    u_ahb.run();
+    if (u_ahb.list_read[2] !== 32'hbeefaa44)
+      fail($sformatf("byte and halfword writes give 0x%08h, expected 0xbeefaa44", u_ahb.list_read[2]));
+    write(PENALTY, 32'hffffffff);
+    expect_read(PENALTY, 32'h000000ff, 32'h000000ff, "PENALTY");
+    write(MAP_SIZE, 32'h0400_0400);
+    expect_read(MAP_SIZE, 32'h0400_0400, 32'h07ff_07ff, "MAP_SIZE");
+
+    // addresses outside the map
+    write(12'h0c0, 32'hffffffff);
+    expect_read(12'h0c0, 32'h0, '1, "unmapped 0x0c0");
+    write(12'hffc, 32'hffffffff);
+    expect_read(12'hffc, 32'h0, '1, "unmapped 0xffc");
+
+    // pipelined transfers around another slave's wait states
+    u_ahb.add(1'b1, 1'b1, PENALTY, 32'h5a);
+    u_ahb.add(1'b1, 1'b0, PENALTY, '0);
+    u_ahb.add(1'b0, 1'b0, 12'h000, '0);
+    u_ahb.add(1'b1, 1'b0, ID, '0);
+    u_ahb.add(1'b1, 1'b1, PENALTY, 32'h33);
+    u_ahb.add(1'b0, 1'b1, 12'h004, 32'hffffffff);
+    u_ahb.add(1'b1, 1'b0, PENALTY, '0);
+    u_ahb.add(1'b1, 1'b0, PENALTY, '0, 3'd2, 2);
+    u_ahb.run();
+    u_ahb.check_waits(8);
+    if (u_ahb.list_read[1][7:0] !== 8'h5a || u_ahb.list_read[3] !== ID_VALUE || u_ahb.list_read[6][7:0] !== 8'h33
+        || u_ahb.list_read[7][7:0] !== 8'h33)
+      fail($sformatf("pipelined reads gave 0x%08h 0x%08h 0x%08h 0x%08h", u_ahb.list_read[1], u_ahb.list_read[3],
+                     u_ahb.list_read[6], u_ahb.list_read[7]));
+
+    // invalid size refused, interrupt follows status and enable
+    write(IRQ_ENABLE, 32'h0);
+    clear_irq_status();
+    write(MAP_SIZE, 32'h0010_0014);
+    write(CTRL, 32'h1);
+    wait_fabric(4);
+    check_irq_status(6'b000100, 6'b100001, "width 20 committed");
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high with no enable");
+    write(IRQ_ENABLE, 32'h04);
+    wait_fabric(2);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with CONFIG_INVALID enabled");
+    write(IRQ_STATUS, 32'h04);
+    wait_fabric(2);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after CONFIG_INVALID was cleared");
+    expect_read(STATUS, 32'h0, 32'h5, "STATUS after a refused commit");
+
+    // clear against a new event: sweep a clear across the COMMIT_TAKEN event
+    write_registers(0);
+    write(IRQ_ENABLE, 32'h20);
+    taken_edge = -1;
+    last_kept = -1;
+    for (int offset = 0; offset < 24; offset++) begin
+      clear_irq_status();
+      wait_fabric(2);
+      u_ahb.add(1'b1, 1'b1, CTRL, 32'h1);
+      u_ahb.add(1'b1, 1'b1, IRQ_STATUS, 32'h20, 3'd2, offset);
+      pulse_seen = 1'b0;
+      fork
+        u_ahb.run();
+        repeat (offset + 8) begin
+          @(negedge fabric_clk);
+          if (ahb_irq === 1'b1)
+            pulse_seen = 1'b1;
+        end
+      join
+      wait_commit("swept commit");
+      read(IRQ_STATUS, data);
+      if (data[IRQ_TAKEN])
+        last_kept = offset;
+      else if (taken_edge < 0) begin
+        taken_edge = offset;
+        if (!pulse_seen && last_kept == offset - 1)
+          fail($sformatf("a clear %0d cycles after COMMIT won against the COMMIT_TAKEN event", offset));
+      end
+    end
+    if (taken_edge < 0 || last_kept < 0)
+      fail($sformatf("the clear sweep did not cross the COMMIT_TAKEN event (kept up to %0d, cleared from %0d)", last_kept, taken_edge));
+    clear_irq_status();
+
+    // map 0 result, read through the snapshot
+    write(IRQ_ENABLE, 32'h01);
+    u_source.limit = map_first_beat[0] + map_beats[0];
+    while (ahb_irq !== 1'b1)
+      wait_fabric(8);
+    expect_read(MAP_COUNT, 32'd1, '1, "MAP_COUNT after map 0");
+    check_result(0, 1'b0);
+    results_seen = 1;
+    result_next = 1;
+    expect_read(12'h100 + 12'(32 * map_pair[0]), 32'h0, 32'h3, "INFO read twice");
+    write(IRQ_STATUS, 32'h01);
+    wait_fabric(2);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after RESULT was cleared");
+
+    // map 1 result arrives: words come from the snapshot until INFO is read
+    u_source.limit = map_first_beat[1] + map_beats[1];
+    while (ahb_irq !== 1'b1)
+      wait_fabric(8);
+    expect_read(12'h104 + 12'(32 * map_pair[1]), result_words[1], '1, "Y0 from the old snapshot");
+    check_result(1, 1'b0);
+    results_seen = 2;
+    result_next = 2;
+
+    // maps 2 and 3 without an INFO read: overrun
+    clear_irq_status();
+    u_source.limit = map_first_beat[3] + map_beats[3];
+    for (int polls = 0; polls < 2000; polls++) begin
+      read(MAP_COUNT, data);
+      if (data >= 4)
+        break;
+      wait_fabric(16);
+    end
+    expect_read(MAP_COUNT, 32'd4, '1, "MAP_COUNT after map 3");
+    check_irq_status(6'b010001, 6'b001110, "overrun");
+    check_result(3, 1'b1);
+    map_aborted[2] = 1'b1;
+    results_seen = 4;
+    result_next = 4;
+    expect_read(12'h100 + 12'(32 * map_pair[3]), 32'h0, 32'h3, "INFO after the overrun was read");
+    end_test(3);
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets alone and together, in mid-traffic and across the crossings
+  // ------------------------------------------------------------------
+  task automatic test_resets();
+    logic [31:0] status;
+    logic [31:0] data;
+    int accepted;
+    int swept_results;
+    longint irq_rise;
+    start_test();
+
+    // map 0 whole, then core reset alone in the middle of map 1
+    run_maps(0, 0);
+    finish_maps(0);
+    u_source.limit = map_first_beat[1] + map_beats[1];
+    wait_row(1, 6);
+    $display("resets: core reset in map 1");
+    u_sink.hold_check = 0;
+    core_rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * core_period);
+    abort_map(1);
+    u_source.limit = map_first_beat[2] + map_beats[2];
+    accepted = u_source.accepted;
+    core_rst_n = 1'b1;
+
+    // access in the first cycle after the core reset ends
+    read(STATUS, status);
+    u_sink.hold_check = 1;
+    wait_core(40);
+    if (u_source.accepted != accepted)
+      fail("beats accepted after core reset before any commit");
+    read(STATUS, status);
+    if (status[2])
+      fail("STATUS reports a configuration held after core reset");
+    run_maps(2, 2);
+    finish_maps(2);
+    check_irq_status(6'b000001, 6'b011110, "after the core reset");
+
+    // fabric reset alone in the middle of map 3
+    u_source.limit = map_first_beat[3] + map_beats[3];
+    wait_row(3, 6);
+    $display("resets: fabric reset in map 3");
+    fabric_reset_pulse(FABRIC_RESET_CYCLES);
+
+    // access in the first cycle after the fabric reset ends
+    u_ahb.add(1'b1, 1'b0, ID, '0);
+    u_ahb.add(1'b1, 1'b1, IRQ_ENABLE, 32'h3f);
+    u_ahb.run();
+    u_ahb.check_waits(2);
+    if (u_ahb.list_read[0] !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after fabric reset gave 0x%08h", u_ahb.list_read[0]));
+    finish_maps(3);
+    check_irq_status(6'b000001, 6'b111110, "after the fabric reset");
+    read(STATUS, status);
+    if (!status[2])
+      fail("core lost its configuration in a fabric reset");
+
+    // fabric reset held over the end of map 4: its result is kept
+    u_source.limit = map_first_beat[4] + map_beats[4];
+    wait_row(4, 8);
+    $display("resets: fabric reset over the end of map 4");
+    fabric_rst_n = 1'b0;
+    while (u_sink.next < map_first_bnd[4] + map_bnd[4])
+      wait_core(16);
+    wait_core(800);
+    fabric_rst_n = 1'b1;
+    results_seen = 0;
+    write(IRQ_ENABLE, 32'h3f);
+    finish_maps(4);
+    expect_read(MAP_COUNT, 32'd1, '1, "MAP_COUNT after the held fabric reset");
+
+    // both resets together in the middle of map 5
+    u_source.limit = map_first_beat[5] + map_beats[5];
+    wait_row(5, 4);
+    $display("resets: both resets in map 5");
+    u_sink.hold_check = 0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fork
+      #(CORE_RESET_CYCLES * core_period);
+      #(FABRIC_RESET_CYCLES * fabric_period);
+    join
+    abort_map(5);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    results_seen = 0;
+    read(STATUS, status);
+    u_sink.hold_check = 1;
+    write(IRQ_ENABLE, 32'h3f);
+    run_maps(6, 6);
+    finish_maps(6);
+
+    // core and fabric reset in each cycle of the commit handshake
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset < 32; offset += 1 + which) begin
+        if (which == 1 || offset == 0)
+          write_registers(7);
+        clear_irq_status();
+        write(CTRL, 32'h1);
+        wait_core(offset);
+        if (which == 0) begin
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end else begin
+          fabric_reset_pulse(FABRIC_RESET_CYCLES);
+        end
+        wait_fabric(40);
+        read(STATUS, status);
+        read(IRQ_STATUS, data);
+        if (status[0])
+          fail($sformatf("commit pending after a reset %0d cycles into its handshake (0 core, 1 fabric: %0d)", offset, which));
+        if (which == 0 && !data[IRQ_TAKEN])
+          fail($sformatf("no COMMIT_TAKEN after a core reset %0d cycles into a commit", offset));
+        if (which == 1 && data[5:0] != '0)
+          fail($sformatf("IRQ_STATUS 0x%02h after a fabric reset %0d cycles into a commit", data[5:0], offset));
+      end
+    end
+    results_seen = 0;
+    write(IRQ_ENABLE, 32'h01);
+    commit_map(7);
+    u_source.limit = map_first_beat[7] + map_beats[7];
+    while (u_sink.next < map_first_bnd[7] + map_bnd[7])
+      wait_core(1);
+    irq_rise = core_cycle;
+    while (ahb_irq !== 1'b1 && core_cycle - irq_rise < 4000)
+      wait_core(1);
+    irq_rise = core_cycle - u_sink.last_cycle;
+    $display("resets: result interrupt %0d cycles after the last boundary beat", irq_rise);
+    finish_maps(7);
+
+    // core and fabric reset in each cycle of the result crossing
+    swept_results = 0;
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = -16; offset <= 10; offset += 1 + which) begin
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        bit seen_before;
+        clear_irq_status();
+        read(MAP_COUNT, count_before);
+        u_source.restart(map_first_beat[7]);
+        u_source.limit = map_first_beat[7] + map_beats[7];
+        u_sink.expect_from(map_first_bnd[7], map_bnd[7]);
+        while (u_sink.next < map_first_bnd[7] + map_bnd[7])
+          wait_core(1);
+        while (core_cycle < u_sink.last_cycle + 64'(irq_rise + offset))
+          wait_core(1);
+        seen_before = ahb_irq === 1'b1;
+        if (which == 0) begin
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end else begin
+          fabric_rst_n = 1'b0;
+          repeat (FABRIC_RESET_CYCLES) begin
+            @(negedge fabric_clk);
+            seen_before |= ahb_irq === 1'b1;
+          end
+          wait_fabric(1);
+          fabric_rst_n = 1'b1;
+          repeat (2) begin
+            @(negedge fabric_clk);
+            seen_before |= ahb_irq === 1'b1;
+          end
+          count_before = 0;
+          write(IRQ_ENABLE, 32'h01);
+        end
+        wait_fabric(40);
+        read(MAP_COUNT, count_after);
+        if (count_after > count_before + 1 || (which == 1 && seen_before && count_after != count_before))
+          fail($sformatf("result delivered twice around a reset %0d cycles from its interrupt (0 core, 1 fabric: %0d)", offset, which));
+        if (which == 1 && !seen_before && count_after == count_before) begin
+          wait_fabric(1000);
+          read(MAP_COUNT, count_after);
+          if (count_after == count_before)
+            fail($sformatf("result lost after a fabric reset %0d cycles from its interrupt", offset));
+          else
+            fail($sformatf("result more than 40 cycles late after a fabric reset %0d cycles from its interrupt", offset));
+        end
+        if (count_after == count_before + 1) begin
+          check_result(7, 1'b0);
+          swept_results++;
+        end
+        results_seen = count_after;
+        if (which == 0)
+          commit_map(7);
+      end
+    end
+    end_test(maps - 2 + swept_results);
+  endtask
