@@ -1,0 +1,3 @@
+# rbd clock tree
+
+error "flow/rbd/clock.tcl: the clock tree stage is not written yet"

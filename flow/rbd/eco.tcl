@@ -1,0 +1,3 @@
+# rbd ECO
+
+error "flow/rbd/eco.tcl: no ECO is defined yet"
