@@ -149,7 +149,11 @@ macro column                    3 x 46.80 um + two gaps of about 2.7 um
 
 The cell area is corrected at the first synthesis, and the outline is
 derived again from the same rule. The design is neither padded nor cut to
-reach the estimate.
+reach the estimate. The first full synthesis (``runs/synthesis.rst``) gave
+137,868 instances and 19,843 um2 of standard cells, so the floorplan stage
+derives a core of (19,843 + 12,146) / 0.53 = 60,360 um2, which is
+302 x 200 um (``runs/place.rst``). The macro column then leaves about
+55 um of the height for the spine's channels.
 
 Macros and lane slices
 ----------------------
@@ -453,56 +457,99 @@ transfer. Crossed data registers have no reset and hold their value.
 Cycle schedules
 ===============
 
-.. note::
-
-   This section holds the schedule fixed by the architecture. The cycle
-   tables of a row and of the traceback, from the RTL of ``u_disp_in``,
-   ``u_dp``, ``u_decision`` and ``u_traceback``, are added here when the
-   RTL is final.
-
 Row
 ---
 
-A row occupies max(B + 6, 22) cycles between first beats: B beats and 6
-idle cycles at 1,024 columns (70 cycles), and 22 cycles at 256 columns and
-below, because one fit update takes up to 22 cycles. The scorer runs one
-beat behind the input because the eight-column windows need the next beat,
-and the DP reads the previous row's path costs one beat ahead.
+A beat taken in cycle h moves through the lane datapath as below. Cycle c0
+is the cycle after the handshake, and t is the cycle in which the row's
+last normalized path cost is registered (c14 of its last beat).
 
-The DP's row recursion binds the row period. With t the cycle in which the
-last path cost of row y-1 is registered:
+======= ================================================================
+Cycle   Stage
+======= ================================================================
+h       handshake; counters, framing check, map configuration and pair
+c0      input register
+c1      beat register; d_road of the row (``road_valid``)
+c2      residual register; row y written to strip macro y mod 4, the
+        other three read at the same beat
+c3      strip read data
+c4      masked strip words (zero rows and beats applied)
+c5      partial column sums
+c6      V of the beat, with the previous beat's V held
+c7      two-column sums of the previous beat
+c8      four-column sums
+c9      L and R of the previous beat; path-cost read of row y-1 issued
+c10     shifted difference; path-cost read data
+c11     S of the previous beat; previous row's costs registered
+c12     candidate pairs (0, -1), (+1, -2) and +2
+c13     best candidate and decision
+c14     normalized cost C registered (t for the last beat);
+        ``decision_valid``; path-cost write to macro y mod 2
+c15     minima of four-lane groups
+c16     minimum of the beat
+c17     running minimum gives m(y) (t + 3); ``rowmin_valid``
+c18     m(y) copied into every lane (t + 4)
+======= ================================================================
 
-========= ==================================================================
-Cycle     Event
-========= ==================================================================
-t         last path cost of row y-1 registered
-t + 2     16-lane minimum tree of the last beat done
-t + 3     running minimum gives m(y-1), its column and decision
-t + 7     first normalized path cost of row y registered, at the latest
-========= ==================================================================
+With the source always valid, the next row's first beat is taken 7 cycles
+after the row's last beat (6 idle cycles) and no sooner than 22 cycles
+after the row's first beat. Row y+1's first cost is normalized in t + 6 and
+registered in t + 7. The last path-cost write of row y is in t and the
+first read of row y+1 in t + 1, so a single-port macro never sees both in
+one cycle.
 
-Everything else in a row is feed-forward. The scorer and DP of row y need
-only row y-1's stored path costs, which were written at least 6 cycles
-before.
+Traceback and delay line
+------------------------
 
-Traceback
----------
+T is the cycle of ``rowmin_valid`` for row y. The traceback is the same at
+every width.
 
-With m(y) known in cycle T (T = t + 3 for the last cost of row y in cycle
-t), the traceback has c(y-1) at once from the decision carried with m(y).
-It then reads rows y-1 to y-15, one step a cycle (read, select, column
-update, next address), reading row y-15 last, and ends about 23 cycles
-after m(y). The first decision word of row y+1, which goes to the slot of
-row y-15, is registered no earlier than t + 7 = T + 4, because the row
-pacing keeps the first beat of row y+1 at least 7 cycles behind the last
-beat of row y. After the 20-cycle delay line it reaches its macro no
-earlier than T + 24, so the traceback must have read row y-15 by T + 23.
-At 256 columns and below, all of row y is still in the delay line when its
-traceback starts, and those reads are served from the line.
+=============== ==========================================================
+Cycle           Event
+=============== ==========================================================
+T               ``rowmin_valid``; row y's words in the delay line become
+                visible to this walk at the next edge
+T+1 to T+15     15 reads, one a cycle (rows y-1 to y-15)
+T+16            the decision of row y-15 gives the column of row y-16
+T+18            ``emit_valid`` for row y-16
+=============== ==========================================================
 
-At a map's end the walk of the last row gives the 17 rows of the emission
-and flush, which leave at most one a cycle, and the delay line drains
-within 20 cycles.
+A word with ``decision_valid`` in cycle c leaves the 20-stage delay line in
+cycle c + 20 and is stored at the end of that cycle, unless a traceback
+read holds its macro, in which case it waits in the macro's store queue.
+
+============================= =========== =========== ===========
+Event                         1,024 col.  256 col.    16 col.
+============================= =========== =========== ===========
+row y beat 0 enters the line  T-66        T-18        T-3
+row y last beat enters        T-3         T-3         T-3
+row y in the line at T        beats 46-63 whole row   one word
+row y beat 0 leaves the line  T-46        T+2         T+17
+row y last beat leaves        T+17        T+17        T+17
+row y+1 first word enters     T+4         T+4         T+19
+row y+1 first store           T+24        T+24        T+39
+cycles from last read to it   9           9           24
+============================= =========== =========== ===========
+
+At 16 columns all 15 reads go to macro 0. Consecutive walks must start at
+least 18 cycles apart, which the row pacing guarantees (row ends are at
+least 22 cycles apart), and an RTL assertion checks it.
+
+Map end
+-------
+
+At a map's last row y = rows - 1, the walk runs as above, the map's last
+word leaves the delay line at T+17, and the line has then drained. Row
+y-16 is emitted at T+18 without the flush flag, and rows y-15 to y follow
+in T+19 to T+34 with the flush flag, ``emit_last`` on row y. A map of
+exactly 16 rows has no normal emission and flushes its 16 rows in T+18 to
+T+33.
+
+Fit update
+----------
+
+One fit update takes exactly 22 cycles. The schedule is given in the fit
+section above.
 
 Reference model
 ===============
