@@ -14,9 +14,11 @@ their byte lanes. ``ahb_hresp`` is always OKAY. An address that is not in
 the tables below reads 0 and ignores writes, and so does a write to a
 read-only register. Unused bits read 0.
 
-Every output of the slave comes from a register. ``ahb_irq`` is the OR of
+``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_irq`` come straight from
+registers, and ``ahb_hresp`` is tied to OKAY. ``ahb_irq`` is the OR of
 IRQ_STATUS and IRQ_ENABLE, registered, so it follows a change of either by
-one cycle.
+one cycle. The register of ``ahb_hreadyout`` is low in reset, so the bus
+waits while the register file is in reset (see `Reset lengths`_).
 
 .. list-table:: Control and status
    :header-rows: 1
@@ -223,8 +225,11 @@ arrives, and every request, acknowledge and reset status passes
 ``rbd_sync`` (two flip-flops). A signal launched at an edge of one clock is
 therefore acted on at the third or fourth edge of the other clock that
 follows. The crossed data registers (holding set, core configuration, send
-and capture registers of the results) have no reset. Every path between
-the clocks is bounded at 1.0 ns.
+and capture registers of the results) have no reset, and their clock gates
+open only for the handshake (an accepted commit, a copy, a send, a
+capture), not for the reset, so that they hold their value through either
+reset. Every other clock gate in ``u_ahb`` and ``u_cdc`` is also enabled by
+its domain's reset. Every path between the clocks is bounded at 1.0 ns.
 
 Each side also sends its own reset status, a register that is 0 from the
 first edge in reset until the first edge after it. While the other side's
@@ -286,7 +291,10 @@ map's context at the map's first beat.
      - Rising request seen: result captured
    * - fabric
      - next
-     - Bank written (MAP_COUNT, RESULT), acknowledge rises
+     - Bank written (MAP_COUNT, RESULT)
+   * - fabric
+     - next
+     - ``ahb_irq`` rises (with RESULT enabled), acknowledge rises
    * - core
      - 3rd or 4th
      - Request falls, the result is no longer kept
@@ -298,10 +306,14 @@ map's context at the map's first beat.
      - Falling acknowledge seen; the next kept result may be sent
 
 A result reaches its bank 7 to 11 ns after ``result_valid``, and a full
-handshake takes about 20 ns, far less than the shortest map. Because the
-acknowledge rises at the same edge as the bank write, a fabric reset that
-takes effect before that edge leaves the result with the core, which
-sends it again after the reset.
+handshake takes about 20 ns, far less than the shortest map. The
+acknowledge rises one edge after the bank write, at the edge at which
+``ahb_irq`` and a read can first show the result. A fabric reset that takes
+effect at that edge or earlier clears a result that no port has shown, so
+the core keeps it and sends it again after the reset. A reset that takes
+effect later finds the acknowledge already sent, and the core drops the
+result as delivered. When the core sees the acknowledge and the fabric's
+reset status at the same edge, the acknowledge wins.
 
 Reset lengths
 -------------
@@ -309,13 +321,26 @@ Reset lengths
 Each reset pin passes ``rbd_reset_sync``. Its two asynchronously cleared
 flip-flops are followed by two retiming flip-flops, so ``core_reset`` or
 ``fabric_reset`` rises at the second or third edge after the pin falls and
-falls at the fourth or fifth edge after the pin rises. A pin held low for
-L cycles of its clock is therefore seen by the functional registers at
+falls at the fourth or fifth edge after the pin rises (the later edge when
+the pin changes inside the setup window of the first). The functional
+registers take the reset from the next edge, the third or fourth after the
+pin falls, up to and including the edge at which it falls. A pin held low
+for L cycles of its clock is therefore seen by the functional registers at
 N = floor(L) + 1 edges or more. The clock gates add no cycle: each gate
 enable is ORed with the reset, the gate's latch passes it in the low phase,
 and the gated registers take the reset at the same edge as the others.
 Every control register of the register file and the crossings clears at
 the first reset edge.
+
+The register of ``ahb_hreadyout`` adds one edge at the end. It goes low at
+the first reset edge, the third after ``fabric_rst_n`` falls, and high at
+the edge after the last reset edge, the fifth after the pin rises, so the
+first transfer whose address phase follows that edge is served normally.
+``ahb_irq`` goes low at the first reset edge too. The pin must stay low for
+at least 4 ``fabric_clk`` cycles for ``ahb_hreadyout`` to be low before the
+pin rises. After a shorter pulse the pin rises first, and a transfer
+presented in the cycle before ``ahb_hreadyout`` falls is taken at the first
+reset edge and cut (see the interface description, AHB-Lite).
 
 The binding limit is the handshake. After a reset of one side, the other
 side must see the reset status (up to three of its cycles), withdraw its
@@ -335,14 +360,17 @@ greater than 4 T' + 1.0 ns.
      - N x 1.0 ns > 4 x 2.0 ns + 1.0 ns, N >= 10
      - 10 ``core_clk`` cycles (10 ns, 5 ``fabric_clk`` cycles)
    * - ``fabric_rst_n``
-     - N x 2.0 ns > 4 x 1.0 ns + 1.0 ns, N >= 3
-     - 2 ``fabric_clk`` cycles (4 ns, 4 ``core_clk`` cycles)
+     - N x 2.0 ns > 4 x 1.0 ns + 1.0 ns, N >= 3, and ``ahb_hreadyout``
+       low before the pin rises
+     - 4 ``fabric_clk`` cycles (8 ns, 8 ``core_clk`` cycles)
 
 A shorter core reset can let the core copy the same holding set twice. A
 shorter fabric reset can let a result that was cut by the reset reach its
-bank twice. Both resets may be asserted together, each at its own minimum.
-In scan shift mode the synchronizers are bypassed and the reset follows
-its pin.
+bank twice. The handshake alone needs 2 cycles of ``fabric_rst_n``, and
+the minimum is 4 cycles so that ``ahb_hreadyout`` is low before the pin
+rises and no transfer is cut after the reset. Both resets may be asserted together, each at its own
+minimum. In scan shift mode the synchronizers are bypassed and the reset
+follows its pin.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,14 +387,12 @@ file keeps every value.
 A fabric reset returns the register file, IRQ_STATUS, MAP_COUNT and the
 result banks to their reset values and drops a pending commit. The holding
 set is not changed, so the core never copies reset values, and it keeps
-the configuration it holds. A result whose bank write has not happened when
-the reset takes effect stays with the core. Results that finish while the
-fabric is in reset are kept, the newest of each camera pair, and one that
-replaced an older result of its pair (including one whose transfer the
-reset cut) carries the lost mark. They cross in camera pair order once the
-fabric is out of reset, and each reaches its bank once. A result already in
-its bank when the reset takes effect is cleared with it. The fabric
-reset is in effect until the fifth rising edge of ``fabric_clk`` after
-``fabric_rst_n`` rises. During that time ``ahb_hreadyout`` is low and
-``ahb_irq`` is low, and the first transfer whose address phase follows the
-fifth edge is served normally.
+the configuration it holds. A result whose acknowledge has not risen when
+the reset takes effect (up to the edge after its bank write) stays with the
+core. Results that finish while the fabric is in reset are kept, the newest
+of each camera pair, and one that replaced an older result of its pair
+(including one whose transfer the reset cut) carries the lost mark. They
+cross in camera pair order once the fabric is out of reset, and each
+reaches its bank once. A result whose acknowledge has risen was shown by
+``ahb_irq`` (with RESULT enabled) for at least one cycle, and the reset
+clears it with its bank.

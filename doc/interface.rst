@@ -133,19 +133,32 @@ SEQ) are high. IDLE and BUSY transfers are ignored with a zero-wait OKAY.
   cycle of the data phase, and the data is driven in the second. The read
   takes its value, and has its side effects, in the first cycle of the data
   phase.
-- ``ahb_hresp`` is always OKAY. An address outside the map below reads 0 and
-  ignores writes, and so does a write to a read-only register.
+- ``ahb_hresp`` is always OKAY (tied to 0). An address outside the map
+  below reads 0 and ignores writes, and so does a write to a read-only
+  register.
 - ``ahb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, from a register, so it
   follows a change of either by one cycle.
-- The fabric reset is in effect from the fall of ``fabric_rst_n`` until the
-  fifth rising edge of ``fabric_clk`` after it rises (two synchronizer
-  stages, two retiming stages and the register of ``ahb_hreadyout``).
-  During that time ``ahb_hreadyout`` is low, so no transfer completes while
-  the register file is in reset, and ``ahb_irq`` is low. The bridge must
-  not start a transfer to the block before the reset ends, since a data
-  phase that another slave's HREADY lets through is lost. The first
-  transfer whose address phase follows the fifth edge is served normally.
-  Note that this holds ``ahb_hreadyout`` low during reset, where AMBA
+- The fabric reset takes effect at the third rising edge of ``fabric_clk``
+  after ``fabric_rst_n`` falls (two retiming stages, then the registers)
+  and ends at the fifth after it rises (two synchronizer stages,
+  two retiming stages and the register of ``ahb_hreadyout``). Each count is
+  one edge later when the pin changes inside the setup window of the first
+  edge. ``ahb_hreadyout`` and ``ahb_irq`` are low from the third edge after
+  the fall, and ``ahb_hreadyout`` is high again from the fifth edge after
+  the rise, so no transfer completes while the register file is in reset.
+  A transfer that waits on ``ahb_hready`` through the reset is taken at the
+  sixth edge after the rise, and the first transfer whose address phase
+  follows the fifth edge is served normally.
+- A transfer that is in progress at the third edge after the fall, or is
+  taken at that edge, is cut by the reset: its data phase ends after the
+  reset, a write has no effect and a read returns 0. When ``fabric_rst_n``
+  is held low for at least 4 ``fabric_clk`` cycles, ``ahb_hreadyout`` is
+  low before the pin rises, and a transfer started at any time after the
+  rise waits and is served. After a shorter pulse the pin rises before
+  ``ahb_hreadyout`` falls, and a transfer presented in that cycle is cut.
+  The bridge must not start a transfer to the block before the reset ends,
+  also because a data phase that another slave's HREADY lets through is
+  lost. Note that ``ahb_hreadyout`` is low during reset, where AMBA
   recommends high, so that no port accepts a transfer while the logic
   behind it is in reset.
 
@@ -315,11 +328,15 @@ crosses                           copies reset values. If the core had
                                   already copied the set, it keeps it. The
                                   commit is no longer pending after the
                                   reset, so you commit again.
-Fabric reset while a result       The result is kept in the core and crosses
-crosses                           once after the fabric leaves reset, unless
-                                  the fabric had already copied it, in which
-                                  case the reset cleared it (the order is
-                                  free). It is never delivered twice.
+Fabric reset while a result       If the reset takes effect at or before the
+crosses                           edge after the result's bank write, the
+                                  result is kept in the core and arrives once
+                                  after the fabric leaves reset. If it takes
+                                  effect later, ``ahb_irq`` (with RESULT
+                                  enabled) has been high for at least one
+                                  cycle and the reset clears the result with
+                                  its bank. Every result is shown exactly
+                                  once, before or after the reset.
 Results finishing during a        The core keeps the newest result per camera
 fabric reset                      pair. One that replaced an older result of
                                   the same pair arrives with the lost mark,

@@ -82,7 +82,11 @@ output (``core_reset`` or ``fabric_reset``, active high) drives functional
 logic and clock-gate enables, so no asynchronous path reaches functional
 logic untimed. Every functional flip-flop takes that reset synchronously,
 or has no reset where it holds data only, and every clock-gate enable is
-ORed with its domain's reset so that gated registers see it. The two
+ORed with its domain's reset so that gated registers see it. The four
+gates of crossed data (the holding set, the core's configuration copy and
+the result send and capture registers) are the exception: their data must
+hold through a reset of either side, so their enables are not ORed with
+reset. The two
 asynchronously cleared flip-flops of each synchronizer are left out of the
 scan chains.
 

@@ -108,12 +108,14 @@ module rbd_ahb
     end
   end
 
-  // insert one wait state on reads
+  // Insert one wait state on reads. Hold ahb_hreadyout low in reset, against
+  // the AMBA recommendation, so that no transfer completes while the register
+  // file is in reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_active <= 1'b0;
       read_wait <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
     end else begin
       write_active <= transfer & ahb_hwrite;
       read_wait <= transfer & ~ahb_hwrite;

@@ -73,7 +73,8 @@ module rbd_cdc
   logic [CFG_BITS-1:0] config_hold;
   logic                hold_clk;
 
-  // load the holding set on an accepted commit
+  // Load the holding set on an accepted commit only. The enable leaves the
+  // reset out, so that the set holds through a fabric reset.
   rbd_clock_gate u_hold_gate (
     .clk         (fabric_clk),
     .enable      (config_load & ~fabric_reset),
@@ -137,7 +138,8 @@ module rbd_cdc
 
   assign config_copy = config_request_seen & ~config_acknowledge & fabric_active_seen & ~core_reset;
 
-  // copy the holding set on a rising request
+  // Copy the holding set on a rising request only. The enable leaves the
+  // reset out, so that the crossed set never samples a moving holding set.
   rbd_clock_gate u_config_gate (
     .clk         (core_clk),
     .enable      (config_copy),
@@ -221,7 +223,7 @@ module rbd_cdc
 
     rbd_clock_gate u_kept_gate (
       .clk         (core_clk),
-      .enable      (result_arrive[n]),
+      .enable      (result_arrive[n] | core_reset),
       .test_enable (scan_en),
       .gated_clk   (kept_clk)
     );
@@ -247,7 +249,9 @@ module rbd_cdc
     end
   end
 
-  // load the send register at the start of a transfer
+  // Load the send register at the start of a transfer only. The enable
+  // leaves the reset out, because the fabric may still capture it while the
+  // core's reset status crosses.
   rbd_clock_gate u_send_gate (
     .clk         (core_clk),
     .enable      (send_start),
@@ -261,17 +265,19 @@ module rbd_cdc
   end
 
   // A fabric reset withdraws the request and holds the result. A newer
-  // result of the same pair that arrived meanwhile replaces it.
+  // result of the same pair that arrived meanwhile replaces it. The
+  // acknowledge wins over the fabric's reset status, because it is sent
+  // only once the result has reached the pins.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       result_request <= 1'b0;
       result_held <= 1'b0;
     end else if (result_request) begin
-      if (~fabric_active_seen) begin
+      if (result_acknowledge_seen) begin
+        result_request <= 1'b0;
+      end else if (~fabric_active_seen) begin
         result_request <= 1'b0;
         result_held <= 1'b1;
-      end else if (result_acknowledge_seen) begin
-        result_request <= 1'b0;
       end
     end else if (send_resume) begin
       result_held <= 1'b0;
@@ -286,6 +292,7 @@ module rbd_cdc
   // ------------------------------------------------------------------
   logic result_request_seen;
   logic result_capture;
+  logic result_written;
   logic capture_clk;
 
   rbd_sync u_result_request_sync (
@@ -295,10 +302,12 @@ module rbd_cdc
     .data_out (result_request_seen)
   );
 
-  assign result_capture = result_request_seen & ~result_acknowledge & ~result_arrived & core_active_seen
-                        & ~fabric_reset;
+  assign result_capture = result_request_seen & ~result_acknowledge & ~result_arrived & ~result_written
+                        & core_active_seen & ~fabric_reset;
 
-  // capture the crossed result
+  // Capture the crossed result on the handshake only. The enable leaves the
+  // reset out, so that the capture register never samples a moving send
+  // register.
   rbd_clock_gate u_capture_gate (
     .clk         (fabric_clk),
     .enable      (result_capture),
@@ -310,15 +319,19 @@ module rbd_cdc
     result_data <= send_data;
   end
 
-  // Acknowledge in the cycle in which the bank is written, so that a
-  // fabric reset before that point leaves the result with the core.
+  // Acknowledge one edge after the bank write, at the edge at which ahb_irq
+  // and a read can first show the result. A fabric reset that takes effect
+  // at that edge or earlier clears a result that no pin has shown, so the
+  // core must keep it and send it again.
   always_ff @(posedge fabric_clk) begin
     if (fabric_reset) begin
       result_arrived <= 1'b0;
+      result_written <= 1'b0;
       result_acknowledge <= 1'b0;
     end else begin
       result_arrived <= result_capture;
-      if (result_arrived)
+      result_written <= result_arrived;
+      if (result_written)
         result_acknowledge <= 1'b1;
       else if (~result_request_seen)
         result_acknowledge <= 1'b0;
