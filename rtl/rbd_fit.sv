@@ -57,13 +57,13 @@ module rbd_fit
   // s starts at 1.0 in Q20
   localparam logic signed [39:0] S_ONE = 40'sd1048576;
 
-  typedef logic [63:0][11:0] seed_table_t;
+  typedef logic [767:0] seed_table_t;
 
   // seed table: 2^19 / (129 + 2i), rounded half up
   function automatic seed_table_t seed_table();
     seed_table_t table_value;
     for (int i = 0; i < 64; i++) begin
-      table_value[i] = 12'(((1 << 20) + 129 + 2 * i) / (2 * (129 + 2 * i)));
+      table_value[i * 12 +: 12] = 12'(((1 << 20) + 129 + 2 * i) / (2 * (129 + 2 * i)));
     end
     return table_value;
   endfunction
@@ -378,7 +378,7 @@ module rbd_fit
   logic [31:0] inverse_s_value;
 
   assign mantissa_value = {1'b0, 31'((50'(s_clamped) << 10) >> s_exponent)};
-  assign seed_value = {2'b00, SEED[mantissa_value[29:24]], 18'd0};
+  assign seed_value = {2'b00, SEED[mantissa_value[29:24] * 12 +: 12], 18'd0};
   assign inverse_s_value = $signed(product[0]) >>> s_exponent;
 
   // ------------------------------------------------------------------
@@ -506,9 +506,11 @@ module rbd_fit
   // ------------------------------------------------------------------
   always_ff @(posedge math_clk) begin
     if (load_operands) begin
-      operand_a <= next_a;
-      operand_b <= next_b;
-      operand_shift <= next_shift;
+      for (int k = 0; k < 4; k++) begin
+        operand_a[k] <= next_a[k];
+        operand_b[k] <= next_b[k];
+        operand_shift[k] <= next_shift[k];
+      end
       forward <= next_forward;
       forward_invert <= next_invert;
     end
@@ -518,7 +520,9 @@ module rbd_fit
   logic [31:0] multiplier_b [4];
 
   always_comb begin
-    multiplier_b = operand_b;
+    for (int k = 0; k < 4; k++) begin
+      multiplier_b[k] = operand_b[k];
+    end
     if (forward) begin
       multiplier_b[0] = forward_invert ? {1'b0, ~product[0][30:0]} : product[0];
     end

@@ -70,13 +70,13 @@ module rbd_ground (
   // one third in Q30
   localparam logic [31:0] THIRD = 32'd357913941;
 
-  typedef logic [63:0][11:0] seed_table_t;
+  typedef logic [767:0] seed_table_t;
 
   // seed table: 2^19 / (129 + 2i), rounded half up
   function automatic seed_table_t seed_table();
     seed_table_t table_value;
     for (int i = 0; i < 64; i++) begin
-      table_value[i] = 12'(((1 << 20) + 129 + 2 * i) / (2 * (129 + 2 * i)));
+      table_value[i * 12 +: 12] = 12'(((1 << 20) + 129 + 2 * i) / (2 * (129 + 2 * i)));
     end
     return table_value;
   endfunction
@@ -492,7 +492,7 @@ module rbd_ground (
   logic [31:0] seed_value;
 
   assign mantissa_value = {1'b0, 31'({14'd0, b_disparity[16:0]} << (5'd30 - exponent))};
-  assign seed_value = {2'b00, SEED[mantissa_value[29:24]], 18'd0};
+  assign seed_value = {2'b00, SEED[mantissa_value[29:24] * 12 +: 12], 18'd0};
 
   // operands for the step that follows
   always_comb begin
