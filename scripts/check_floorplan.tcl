@@ -287,26 +287,41 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high] == 0}] "signal layers" "[llength $high] signal nets with wires above M7"
 
-# scan chains, traced from scan_in through scan flops and buffers to scan_out
+# scan chains, traced from scan_in through scan flops, lockup latches and buffers to scan_out
+proc output_net {inst} {
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { return [$other getNet] }
+  }
+  return ""
+}
+
+# search the buffer tree below a net for the next chain element
 proc next_stage {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set outputs {}
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend outputs [$other getNet] }
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
     }
-    set inputs 0
-    foreach other [$inst getITerms] {
-      if {[$other isInputSignal]} { incr inputs }
-    }
-    if {$pin eq "SI" || ($inputs == 1 && [llength $outputs] == 1)} {
-      return [list [lindex $outputs 0] [expr {$pin eq "SI"}]]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI"} { return [list flop [output_net $inst]] }
+      if {[string match DLL* $master] && $pin eq "D"} { return [list latch [output_net $inst]] }
+      if {[string match BUF* $master]} {
+        set below [output_net $inst]
+        if {$below ne ""} { lappend queue $below }
+      }
     }
   }
   return {}
 }
+
 set chains 0
 set lengths {}
 for {set i 0} {$i < 16} {incr i} {
@@ -314,22 +329,19 @@ for {set i 0} {$i < 16} {incr i} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
   set net [$bterm getNet]
   set length 0
-  set steps 0
-  while {$net ne "" && $steps < 100000} {
-    set ends_at_port 0
-    foreach out [$net getBTerms] {
-      if {[string match scan_out* [$out getName]]} { set ends_at_port 1 }
-    }
-    if {$ends_at_port && $length > 0} {
-      incr chains
-      lappend lengths $length
-      break
-    }
+  while {$net ne "" && $length < 100000} {
     set next [next_stage $net]
     if {$next eq ""} break
-    lassign $next net flop
-    incr length $flop
-    incr steps
+    lassign $next kind target
+    if {$kind eq "port"} {
+      if {$target eq "scan_out\[$i\]" && $length > 0} {
+        incr chains
+        lappend lengths $length
+      }
+      break
+    }
+    if {$kind eq "flop"} { incr length }
+    set net $target
   }
 }
 result [expr {$chains == 16}] "scan chains" "$chains of 16 chains traced from scan_in to scan_out, lengths [lsort -integer $lengths]"
