@@ -12,7 +12,7 @@ FLOW_NETLIST ?= build/synth/rbd.v
 FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
-.PHONY: synth floorplan place check-floorplan picture cts route finish views signoff eco FORCE
+.PHONY: synth floorplan place check-floorplan picture cts global-route route finish views signoff eco FORCE
 
 # synthesis
 synth:
@@ -23,7 +23,12 @@ synth:
 common_inputs := flow/rbd/setup.tcl flow/lib/common.tcl
 floorplan_inputs := $(common_inputs) flow/lib/floorplan.tcl flow/rbd/floorplan.tcl flow/rbd/pdn.tcl $(FLOW_NETLIST)
 global_place_inputs := $(common_inputs) flow/lib/global_place.tcl flow/lib/congestion.tcl $(FLOW_SDC)
-place_inputs := $(common_inputs) flow/lib/place.tcl flow/rbd/slices.tcl flow/lib/report.tcl $(FLOW_SDC)
+place_inputs := $(common_inputs) flow/lib/place.tcl flow/scan_stitch.tcl build/synth/rbd.sync_flops flow/rbd/slices.tcl flow/lib/report.tcl $(FLOW_SDC)
+cts_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/cts.tcl flow/rbd/clock.tcl $(FLOW_SDC)
+global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/lib/route.tcl $(FLOW_SDC)
+route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl
+finish_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/finish.tcl $(FLOW_SDC)
+views_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/views.tcl $(FLOW_SDC)
 
 # Each stage restarts only when the content of its inputs, or of an earlier stage's inputs, has changed.
 # A stamp holds their hashes and is rewritten only when they differ, so dates alone never rerun a stage.
@@ -47,6 +52,21 @@ $(FLOW_BUILD)/2_global_place.sha: $(FLOW_BUILD)/1_floorplan.sha FORCE
 $(FLOW_BUILD)/3_place.sha: $(FLOW_BUILD)/2_global_place.sha FORCE
 	$(call stamp,$(place_inputs),$(FLOW_BUILD)/2_global_place.sha)
 
+$(FLOW_BUILD)/4_cts.sha: $(FLOW_BUILD)/3_place.sha FORCE
+	$(call stamp,$(cts_inputs),$(FLOW_BUILD)/3_place.sha)
+
+$(FLOW_BUILD)/5_1_global_route.sha: $(FLOW_BUILD)/4_cts.sha FORCE
+	$(call stamp,$(global_route_inputs),$(FLOW_BUILD)/4_cts.sha)
+
+$(FLOW_BUILD)/5_2_route.sha: $(FLOW_BUILD)/5_1_global_route.sha FORCE
+	$(call stamp,$(route_inputs),$(FLOW_BUILD)/5_1_global_route.sha)
+
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_2_route.sha FORCE
+	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_2_route.sha)
+
+$(FLOW_BUILD)/views.sha: $(FLOW_BUILD)/final.sha FORCE
+	$(call stamp,$(views_inputs),$(FLOW_BUILD)/final.sha)
+
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha
 	$(call stage,floorplan,1_floorplan)
 
@@ -55,6 +75,25 @@ $(FLOW_BUILD)/2_global_place.odb: $(FLOW_BUILD)/2_global_place.sha | $(FLOW_BUIL
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.sha | $(FLOW_BUILD)/2_global_place.odb
 	$(call stage,place,3_place)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.sha | $(FLOW_BUILD)/3_place.odb
+	$(call stage,cts,4_cts)
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/5_1_global_route.sha | $(FLOW_BUILD)/4_cts.odb
+	FLOW_ROUTE_STEP=global $(call stage,route,5_1_global_route)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.sha | $(FLOW_BUILD)/5_1_global_route.odb
+	FLOW_ROUTE_STEP=detail $(call stage,route,5_2_route)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_2_route.odb
+	$(call stage,finish,final)
+
+# Each corner's timing view comes from a session of its own.
+$(FLOW_BUILD)/views/rbd.lef: $(FLOW_BUILD)/views.sha | $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/views
+	for corner in SS TT FF; do \
+	  FLOW_VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/lib/views.tcl 2>&1 | tee $(FLOW_BUILD)/views/$$corner.log || exit 1; \
+	done
 
 # placement
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -69,13 +108,47 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 picture: $(FLOW_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl
 
-# later stages
-cts:
-	$(OPENROAD) -no_init -exit flow/rbd/clock.tcl
+# clock tree, routing and hand-off
+cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+finish: $(FLOW_BUILD)/final.odb
+views: $(FLOW_BUILD)/views/rbd.lef
 
 eco:
 	$(OPENROAD) -no_init -exit flow/rbd/eco.tcl
 
-route finish views signoff:
+signoff:
 	@echo "make $@: this stage is not written yet"
 	@exit 1
+
+# own checks on the placed database
+check-placed: check-floorplan
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_SLICE_FILE=$(FLOW_BUILD)/slices.tsv \
+	  $(OPENROAD) -no_init -exit scripts/check_slices.tcl
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_vt.tcl
+
+# tests, as CI runs them
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+.PHONY: test test-model test-function test-deadline test-four-state test-flow check-placed
+
+test: test-model test-function test-deadline test-four-state test-flow
+
+test-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) tests/cases/generate.py
+	git diff --exit-code --stat tests/cases
+
+test-function:
+	$(SIGNOFF) run signoff/rbd.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+test-deadline:
+	tests/deadline.sh
+
+test-four-state:
+	scripts/four_state_test
+
+test-flow: synth
+	$(MAKE) check-placed
+	$(SIGNOFF) run signoff/rbd.toml --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -1,9 +1,9 @@
 # congestion from global routing
 
-proc report_congestion {file} {
+proc report_congestion {file {options {-congestion_iterations 30}}} {
   global pin_halo
   file delete $file
-  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $file -verbose
+  global_route -allow_congestion {*}$options -congestion_report_file $file -verbose
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 

@@ -10,8 +10,10 @@ set_implementation_limits
 # place timing-driven at the target density
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# read congestion by global routing
-source flow/lib/congestion.tcl
-report_congestion $build_dir/2_congestion.rpt
-
 write_stage 2_global_place
+
+# read congestion by global routing
+# The map is read with few rip-up iterations and without the reset and scan enable nets, which reach every
+# register and are buffered only in the placement stage. Each iteration took over five minutes at this size.
+source flow/lib/congestion.tcl
+report_congestion $build_dir/2_congestion.rpt {-congestion_iterations 5 -skip_large_fanout_nets 1000}

@@ -6,12 +6,19 @@ read_stage 2_global_place
 read_constraints $sdc_func
 set_implementation_limits
 
+# stitch the scan chains by location
+# The stitching script keeps its chain report and stitched netlist beside the stage databases.
+set ::env(SCAN_OUT_DIR) $build_dir/scan
+source flow/scan_stitch.tcl
+
 # place and fix the lane slices
 source flow/rbd/slices.tcl
 
 # repair slew, capacitance and fanout
+# The margins buffer the long nets into and out of the fixed slice registers,
+# whose 280 to 300 ps slews were under the limit but cost each path 120 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # legalize the rest
 detailed_placement
@@ -19,7 +26,7 @@ check_placement -verbose
 
 # repair setup at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -setup -repair_tns 100 -max_passes 1000
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,3 +1,86 @@
 # rbd clock tree
 
-error "flow/rbd/clock.tcl: the clock tree stage is not written yet"
+# estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, while the tree runs on M5 at about 19.
+set_wire_rc -clock -layer M5
+
+# follow a clock net up through buffers to the net at its root
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "FLOW clock net [$net getName] is deeper than 64 buffers"
+}
+
+# detach the SRAM clock pins
+# The tree builder would give the ten macros a tree of their own, clocked well ahead of the registers
+# that launch into them, so they join the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [block_macros] {
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "FLOW [$inst getName]/clk is not connected"
+  }
+  lappend sram_clocks [list $pin [clock_root $net]]
+  $pin disconnect
+}
+puts "FLOW [llength $sram_clocks] SRAM clock pins detached"
+
+# build core_clk from the south pin and fabric_clk to the register file
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# find the leaf buffers of each tree, by the net at their root
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers} {
+    lappend leaves [list $inst $net [clock_root [[$inst findITerm A] getNet]]]
+  }
+}
+puts "FLOW [llength $leaves] leaf buffers drive registers"
+
+# hang each SRAM clock pin on the nearest leaf of its own tree
+foreach entry $sram_clocks {
+  lassign $entry pin root
+  set macro [$pin getInst]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst net leaf_root
+    if {$leaf_root ne $root} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "FLOW no leaf buffer of $root for [$macro getName]"
+  }
+  $pin connect [lindex $best 1]
+  puts [format "FLOW %s/clk on %s, %.1f um away" [$macro getName] [[lindex $best 0] getName] [expr {$best_distance / 1000.0}]]
+}

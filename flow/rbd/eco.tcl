@@ -1,3 +1,108 @@
 # rbd ECO
 
-error "flow/rbd/eco.tcl: no ECO is defined yet"
+# The round repairs timing on the routed block and reroutes only the nets that changed. Sign-off's
+# parasitics are read where a run has left them, else the block is extracted afresh.
+source flow/lib/common.tcl
+source flow/lib/closure.tcl
+
+# read the routed block with the built trees
+read_stage_corners final {SS FF}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_implementation_limits
+
+# read parasitics per corner
+set spef_dir build/signoff/$design/parasitics
+if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+report_stage_timing "before the ECO"
+
+# note the nets and cells before the repair
+set block [ord::get_db_block]
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# repair setup, then hold with the delay cells freed
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 50
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
+
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_slices
+
+# destroy the wires of every net whose pins changed
+# The router keeps old wires as they are, so a net with a new or moved pin is routed again from its guides.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "FLOW $changed nets rerouted"
+global_route -end_incremental
+
+# route the changed nets
+# A pin without an access point (DRT-1231) can stop the router on nets that were not touched, so the wires
+# of the nets it names are destroyed as well and the router runs once more.
+set route_command {detailed_route -output_drc $build_dir/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+if {[catch $route_command message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  set stuck [lsort -unique [regexp -all -inline -- {net ([^ ,]+)} $message]]
+  foreach {match name} $stuck {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FLOW DRT-1231: wires of [expr {[llength $stuck] / 2}] more nets destroyed"
+  eval $route_command
+}
+
+# fill again and write the ECO database
+set fill_masters {}
+foreach flavor $vt_flavors {
+  lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_masters
+global_connect
+check_supplies
+write_stage 7_eco

@@ -47,6 +47,7 @@ if {[llength $lanes] != 16} {
 puts "FLOW slice registers: $slice_count in [llength $lanes] lanes, $shared registers outside the lanes left to the placer"
 
 # list the fixed cells of every row, to step around taps
+# Taps come out of tapcell LOCKED, so both fixed states count.
 set rows {}
 foreach row [$block getRows] {
   set y [[$row getBBox] yMin]
@@ -55,7 +56,7 @@ foreach row [$block getRows] {
 set rows [lsort -integer -index 0 $rows]
 array unset blocked
 foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+  if {[$inst isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED}} continue
   set box [$inst getBBox]
   lappend blocked([$box yMin]) [list [$box xMin] [$box xMax]]
 }

@@ -1,0 +1,95 @@
+# flow library: timing closure and routing
+
+# open a stage database with the cell libraries of each corner given
+# The SRAMs have a typical view only, so every corner reads the same one.
+proc read_stage_corners {name corners} {
+  global platform_dir vt_flavors vt_names macro_masters build_dir
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavor $vt_flavors {
+      set vt [dict get $vt_names $flavor]
+      # The kit's later RVT fast-corner issue duplicates a library of the first release, which is the one read.
+      set libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]
+      foreach lib [lsort [lsearch -all -inline -not $libs *_250407.*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+  }
+  read_db $build_dir/$name.odb
+}
+
+# print worst slack, total negative slack and violator counts
+proc report_stage_timing {stage} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+  puts [format "FLOW %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $stage $setup $setup_tns $hold $hold_tns]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# count cells by threshold voltage, leaving out macros, taps and fill
+proc report_vt_mix {} {
+  global vt_names
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor]} continue
+    dict incr counts $flavor
+    incr total
+  }
+  dict for {flavor count} $counts {
+    puts [format "FLOW %s cells: %d of %d (%.1f%%)" [dict get $vt_names $flavor] $count $total [expr {100.0 * $count / $total}]]
+  }
+  if {[dict exists $counts SL] && [dict get $counts SL] > 0.28 * $total} {
+    puts "FLOW SLVT share over 28%"
+  }
+}
+
+# stop if a slice register has left its assigned site
+proc check_slices {} {
+  global build_dir slice_file
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [open $build_dir/$slice_file]
+  set moved 0
+  set count 0
+  while {[gets $input line] >= 0} {
+    lassign [split $line "\t"] name lane x y orient
+    set inst [$block findInst $name]
+    incr count
+    if {$inst eq "NULL"} {
+      puts "FLOW slice register $name is gone"
+      incr moved
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) || [$inst getPlacementStatus] ne "FIRM"} {
+      if {$moved < 10} {
+        puts "FLOW slice register $name moved or unfixed"
+      }
+      incr moved
+    }
+  }
+  close $input
+  if {$moved > 0} {
+    error "FLOW $moved of $count slice registers left their sites"
+  }
+  puts "FLOW $count slice registers fixed at their sites"
+}

@@ -1,0 +1,99 @@
+# routing stage
+source flow/lib/common.tcl
+source flow/lib/closure.tcl
+source flow/lib/congestion.tcl
+
+# The stage runs in two steps, so that the congestion map and the timing at global route are judged
+# before the long detailed route starts.
+set step [expr {[info exists ::env(FLOW_ROUTE_STEP)] ? $::env(FLOW_ROUTE_STEP) : "global"}]
+
+if {$step eq "global"} {
+  # read the clock tree stage with the built trees
+  read_stage_corners 4_cts {SS FF}
+  set ::clock_tree_built 1
+  read_constraints $sdc_func
+  set_propagated_clock [all_clocks]
+  set_implementation_limits
+
+  # route globally and sort the overflow by zone
+  report_congestion $build_dir/5_1_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing "at global route"
+
+  # repair on global-route parasitics, in function and in scan shift, and reroute the changed nets
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 100
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_dont_use $delay_cells
+  detailed_placement
+  check_placement -verbose
+  check_slices
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_final.rpt
+
+  # repair antennas on the global routes
+  # The kit's technology LEF has no antenna rules, so this normally finds nothing to repair.
+  repair_antennas -iterations 5
+
+  # count the overflow left after the repairs
+  set overflow 0
+  if {[file exists $build_dir/5_1_congestion_final.rpt]} {
+    set input [open $build_dir/5_1_congestion_final.rpt]
+    foreach line [split [read $input] "\n"] {
+      if {[string match "*bbox*" $line]} { incr overflow }
+    }
+    close $input
+  }
+
+  # report the repaired timing
+  estimate_parasitics -global_routing
+  report_stage_timing "after global-route repair"
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  report_stage_timing "after global-route repair in scan shift"
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  report_vt_mix
+  set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "FLOW global route: %d overflow markers, setup WNS %.1f ps" $overflow $setup_wns]
+
+  # keep the figures for the detailed step
+  set figures [open $build_dir/5_1_global_route.figures w]
+  puts $figures "overflow $overflow"
+  puts $figures "setup_wns $setup_wns"
+  close $figures
+  write_stage 5_1_global_route
+} else {
+  # start detailed routing only without overflow and with setup close
+  # Detailed routing of the whole block takes one to two hours, and it neither removes overflow nor recovers more
+  # than a few tens of picoseconds of setup.
+  set input [open $build_dir/5_1_global_route.figures]
+  set figures [read $input]
+  close $input
+  set overflow [dict get $figures overflow]
+  set setup_wns [dict get $figures setup_wns]
+  if {$overflow > 0 || $setup_wns < -50.0} {
+    error [format "FLOW global route left %d overflow markers and %.1f ps of setup: not routing in detail" $overflow $setup_wns]
+  }
+  read_stage 5_1_global_route
+  set_implementation_limits
+
+  # route in detail and check antennas on the wires
+  detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  check_antennas -report_file $build_dir/5_2_antenna.rpt
+  set markers 0
+  if {[file exists $build_dir/5_2_route_drc.rpt]} {
+    set input [open $build_dir/5_2_route_drc.rpt]
+    foreach line [split [read $input] "\n"] {
+      if {[string match "*violation type*" $line]} { incr markers }
+    }
+    close $input
+  }
+  puts "FLOW detailed route: $markers DRC markers"
+  write_stage 5_2_route
+}

@@ -1,0 +1,225 @@
+Clock tree and routing of rbd
+=============================
+
+This record covers the stages after placement: the clock trees, timing
+repair at the slow and fast corners, global and detailed routing, fill,
+the final database and GDS, and the hand-off views. You run them in order
+with ``make cts``, ``make global-route``, ``make route``, ``make finish``
+and ``make views``. Each stage reads the database of the one before it from
+``build/flow/`` and restarts only when the content of its inputs changes,
+as the placement stages do. The flow runs on 8 threads and times the block
+at SS for setup and at FF for hold, both corners loaded in one session.
+
+=======================  ==========================  ==============================================
+target                   script                      main outputs in ``build/flow/``
+=======================  ==========================  ==============================================
+``make cts``             ``flow/lib/cts.tcl``        ``4_cts.odb``
+``make global-route``    ``flow/lib/route.tcl``      ``5_1_global_route.odb``, ``5_1_congestion.rpt``
+``make route``           ``flow/lib/route.tcl``      ``5_2_route.odb``, ``5_2_route_drc.rpt``
+``make finish``          ``flow/lib/finish.tcl``     ``final.odb``, ``final.def``, ``final.gds``
+``make views``           ``flow/lib/views.tcl``      ``views/``: LEF, netlist, SDC, Liberty and
+                                                     SPEF of each corner
+=======================  ==========================  ==============================================
+
+Clock tree
+----------
+
+``flow/rbd/clock.tcl`` builds ``core_clk`` from its south pin and
+``fabric_clk`` out to the register file with BUFx4, BUFx8 and BUFx12
+(BUFx12 at the root) and sink clustering. Before the tree is built, the
+clock pins of the ten SRAMs are disconnected, because the tree builder
+would otherwise give them a macro tree of their own. Once the tree stands,
+each SRAM clock pin is connected to the nearest leaf buffer of its own tree
+that drives registers. Clock wires are estimated on M5 (``set_wire_rc
+-clock -layer M5``) rather than at the platform's 51 ohm/um.
+
+After the tree the stage sets ``::clock_tree_built`` and reads
+``constraints/func.sdc`` again, so that the port budgets count from the
+trees' mean arrival, and propagates the clocks. It then repairs slew and
+capacitance, setup at SS, and hold at FF with a 10 ps margin. The delay
+cells (HB1xp67 to HB4xp67) are freed for hold repair only, because every
+SRAM input needs 50 ps of hold. Hold is repaired a second time with
+``scan_en`` and ``scan_mode`` held at 1, since the functional SDC leaves
+the scan chains untimed. The stage ends with legalization and stops if a
+slice register of ``u_score`` or ``u_dp`` is not at the site that
+``build/flow/slices.tsv`` gives it, or is no longer fixed.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with 25% of every layer
+held back in global routing. The M7 NoC bands are routing obstructions
+from the floorplan, and nothing is routed on M8 or M9. The global step
+routes with up to 30 rip-up iterations, sorts the overflow markers into
+spine, macro pin edges and elsewhere (``flow/lib/congestion.tcl``),
+repairs setup and hold on global-route parasitics, reroutes the changed
+nets incrementally, and writes the overflow and setup figures to
+``5_1_global_route.figures``. The detailed step reads them and refuses to
+start with any overflow or with setup worse than -50 ps. The kit's
+technology LEF has no antenna rules, so ``repair_antennas`` and
+``check_antennas`` run but place no diodes.
+
+The finishing stage fills every row with the fill cells of all three
+flavors (no decaps, whose M1 can break spacing to routed wires), writes
+``final.odb`` and ``final.def``, times the block on extracted parasitics,
+estimates static IR drop at TT, and streams ``final.gds`` with KLayout from
+the DEF, the platform's layer map and the cell GDS files. Cells stay
+instances. The fakeram macros have no layout in the kit and stay empty
+cells.
+
+The views stage writes one Liberty model per corner, each in a session with
+that corner alone, from a copy of the SDC without ``set_driving_cell``. A
+driving cell would add about 25 ps to every arc of the model.
+
+Runs
+----
+
+Scripts on a stand-in placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts were first run on a copy of an earlier placed database of a
+stand-in netlist (44,746 cells, the ten macros under their real names,
+plain flip-flops). The clock tree stage completed:
+
+.. code-block:: text
+
+   FLOW 10 SRAM clock pins detached
+   [INFO CTS-0099]  Sinks 11739
+   [INFO CTS-0102]  Path depth 6 - 7
+   FLOW u_strip.g_bank\[0\].u_sram.u_macro/clk on clkbuf_leaf_47_core_clk, 6.5 um away
+   worst slack max 75.5
+   worst slack min -82.7
+   [INFO RSZ-0046] Found 1034 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2655 hold buffers.
+   worst slack max 73.7
+   worst slack min -0.4
+
+Each SRAM clock pin arrived within 2 to 9 ps of a register on the same leaf
+at SS, so the macros sit on the register tree as intended. Global routing
+of that database was stopped after 12 of its 30 rip-up iterations, which
+had taken 15 minutes, to free the threads for the placement of the real
+netlist. Its overflow was not read. The finishing stage and the SS views
+were run on a copy of the clock tree database without wires: fill placed
+488,555 cells, the GDS was streamed with both fakeram cells reported empty
+and no orphan cells, and the LEF abstract, netlist, SDC and SS Liberty
+were written. That first IR estimate read 3.0% on VDD and 3.1% on VSS, but
+against 0.63 V taken from the SS libraries; the stage now sets 0.7 V for
+TT.
+
+Placement of the full netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults in the placement stages stopped the full netlist before the
+clock tree could start.
+
+The congestion report at global placement routed the synchronous reset
+net and ``scan_en`` before any buffering:
+
+.. code-block:: text
+
+   [WARNING GRT-0281] Net _130866_ has a large fanout of 23716 terminals.
+   [WARNING GRT-0281] Net scan_en has a large fanout of 24094 terminals.
+   [INFO GRT-0102] Start extra iteration 4/30
+
+Each rip-up iteration took over five minutes. The report now skips nets
+above 1,000 pins and stops after 5 iterations, and the stage writes its
+database before the report. The map then read no overflow:
+
+.. code-block:: text
+
+   Total          7707449       1786526           23.18%             0 /  0 /  0
+   FLOW spine 95.9 um wide: worst lane cut crossed by 1106 nets against 5661 vertical tracks on M3, M5 and two thirds of M7
+   FLOW overflow markers: 0 in the spine, 0 at macro pin edges, 0 elsewhere
+
+The slice script then placed 180 registers on top of taps, which
+legalization cannot move:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (180).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Tapcell leaves its taps LOCKED, and the script stepped only around FIRM
+cells. It now steps around both. Scan stitching ran after global placement
+as planned:
+
+.. code-block:: text
+
+   SCAN 16 chains, 20965 core and 2615 fabric flops, 4 lockup latches
+   SCAN chain lengths 1474 1474 1474 1474 1474 1474 1474 1474 1474 1474 1474 1474 1473 1473 1473 1473
+
+Setup repair at placement started from 1,478 failing endpoints and
+ended 1.8 ps short on core_clk, with 153,931 cells at 58% utilization and
+0.8% of them SLVT:
+
+.. code-block:: text
+
+      0* |    0 |    0 |   0 | 0 |   0 | +0.0% | -249.943 | -50810.7 | -104583.4 | 1478 | u_dp.g_lane\[0\].cost_q\[15\]/D
+   final |  229 | 2083 | 729 | 0 | 101 | +0.1% |    0.015 |   -800.0 |       0.0 |    0 | u_score.g_lane\[12\].shifted_q\[13\]/D
+   FLOW worst setup slack to core_clk registers: -1.8 ps
+   Design area 34908 um^2 58% utilization.
+
+The placed database still has 24,272 pins over the 320 ps slew limit at
+SS, each by about 1 ps or less. The clock tree stage repairs slew again.
+
+Clock tree of the full netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder made 499 clock nets, one above and one below each clock
+gate, with 3,737 buffers in all. The SRAM clock pins found leaves of the
+ungated register tree (``core_clk_regs``) only 9 to 62 um away, because
+that tree has just 353 sinks. Before any repair the stage printed:
+
+.. code-block:: text
+
+   Clock core_clk
+     655.5 source latency u_core_reset.reset_sync/CLK ^
+    -297.9 target latency u_ground.u_convert_gate.u_cell/CLK ^
+   FLOW after the tree setup WNS -324.9 ps TNS -66387.2 ps, hold WNS -137.9 ps TNS -99273.1 ps
+      0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -304.793 | -20025.1 | -71227.1 | 2314 | u_fit.u_math_gate.u_cell/ENA
+
+The worst setup endpoint is the enable of the clock gate of the fit's
+multipliers (``u_fit.math_clk``, 1,908 sinks). Its clock pin sits at the
+top of its own subtree, about 300 ps ahead of the registers that launch
+its enable, so the gating check loses that much. Gate sizing cannot
+recover it. The gated and the free branches of ``core_clk`` are not
+balanced against each other, and the gating checks of the large gates
+need either a clock pin delayed by a buffer after the tree (useful skew,
+one leaf net at a time) or the gate cloned near its enable logic.
+
+Setup repair on this tree printed no progress line in its first 15
+minutes, and hold repair would have followed from -138 ps on that skew, so
+the run was stopped before it wrote ``4_cts.odb``. The tree has to be
+balanced first.
+
+Results
+-------
+
+=====================  =========  ==========  =========  ========  =====  ===========  =========
+stage                  WNS (ps)   TNS (ns)    hold (ps)  overflow  DRC    area (um2)   runtime
+=====================  =========  ==========  =========  ========  =====  ===========  =========
+stand-in, clock tree   +73.7      0.0         -0.4       not run   --     20,334       6 min
+full, placement        -1.8       -0.010      not timed  0 [#]_    --     34,908       42 min
+full, after the tree   -324.9     -66.4       -137.9     --        --     --           8 min
+=====================  =========  ==========  =========  ========  =====  ===========  =========
+
+.. [#] At global placement, before buffering, with the reset and scan enable nets left out.
+
+Not done or not checked
+-----------------------
+
+- The clock tree stage of the full netlist was stopped in setup repair,
+  and the routing, finishing and views stages have not run on it. There
+  is no ``final.odb`` or ``final.gds`` yet, and no figure above comes from
+  its wires.
+- The gating checks of the large clock gates and the balance of gated
+  against free branches are not solved (see above).
+- Detailed routing has not run on any database, so the detailed step of
+  ``flow/lib/route.tcl``, its antenna check and the DRC count are untested.
+- The scan shift hold repair was added after the stand-in runs and has not
+  been run.
+- ``flow/rbd/eco.tcl`` (``make eco``) is a timing ECO on the final database
+  that writes ``7_eco.odb``. It has not been run, and its DRT-1231 retry
+  depends on the net names that the router's message gives.
+- The IR figures come from the flow's default switching activity, not from
+  the workload, and leave out the 2.5 mW of each SRAM.
