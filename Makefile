@@ -138,10 +138,10 @@ test: test-model test-function test-deadline test-four-state test-flow
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 	$(PYTHON) tests/cases/generate.py
-	git diff --exit-code --stat tests/cases
+	@test -z "$$(git status --porcelain tests/cases)" || { git status --short tests/cases; echo "test-model: the cases differ from the model's output"; exit 1; }
 
 test-function:
-	$(SIGNOFF) run signoff/rbd.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+	$(SIGNOFF) run signoff/rbd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 test-deadline:
 	tests/deadline.sh

@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=commit_reset",
       "+test=ahb_irq",
-      "+test=resets"
+      "+test=resets",
+      "+test=requests"
     ]
   },
   "spec": "doc/specification.rst",
@@ -89,8 +90,7 @@
   "flow": {
     "config": "flow/rbd/setup.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -4,7 +4,7 @@ module rbd_tb;
 
   // reset lengths of the specification, in cycles of each domain's clock
   localparam int CORE_RESET_CYCLES = 10;
-  localparam int FABRIC_RESET_CYCLES = 2;
+  localparam int FABRIC_RESET_CYCLES = 4;
 
   // case tables
   localparam int MAPS_MAX = 64;
@@ -45,6 +45,7 @@ module rbd_tb;
   logic        fabric_clk;
   logic        core_rst_n;
   logic        fabric_rst_n;
+  logic        scan_mode;
   logic [63:0] core_cycle;
   logic [63:0] fabric_cycle;
 
@@ -78,7 +79,7 @@ module rbd_tb;
     .core_rst_n    (core_rst_n),
     .fabric_rst_n  (fabric_rst_n),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .disp_tdata    (disp_tdata),
@@ -142,9 +143,14 @@ module rbd_tb;
     .core_clk      (core_clk),
     .fabric_clk    (fabric_clk),
     .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .scan_mode     (scan_mode),
     .disp_tready   (disp_tready),
+    .disp_tvalid   (disp_tvalid),
     .bnd_tvalid    (bnd_tvalid),
-    .ahb_hreadyout (ahb_hreadyout)
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_irq       (ahb_irq),
+    .commits       (u_ahb.commits)
   );
 
   // ------------------------------------------------------------------
@@ -155,6 +161,7 @@ module rbd_tb;
     fabric_clk = 1'b0;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    scan_mode = 1'b0;
     core_cycle = '0;
     fabric_cycle = '0;
     errors = 0;
@@ -284,6 +291,15 @@ module rbd_tb;
       fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h (mask 0x%08h)", what, data, addr, expected, mask));
   endtask
 
+  // Release the fabric reset and wait until it ends, so that the next transfer's address phase follows the fifth
+  // edge after the pin rises.
+  task automatic fabric_release();
+    fabric_rst_n = 1'b1;
+    results_seen = 0;
+    repeat (4) @(posedge fabric_clk);
+    #0.2;
+  endtask
+
   // apply both resets together
   task automatic reset_all();
     core_rst_n = 1'b0;
@@ -294,9 +310,7 @@ module rbd_tb;
       #(FABRIC_RESET_CYCLES * fabric_period);
     join
     core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
-    results_seen = 0;
-    wait_fabric(2);
+    fabric_release();
     u_sink.hold_check = 1;
   endtask
 
@@ -470,6 +484,7 @@ module rbd_tb;
       "commit_reset": test_commit_reset();
       "ahb_irq": test_ahb_irq();
       "resets": test_resets();
+      "requests": test_requests();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -480,7 +495,7 @@ module rbd_tb;
   initial begin
     #0.5;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-      watchdog_us = test == "resets" ? 120 : 30;
+      watchdog_us = test == "resets" ? 120 : test == "requests" ? 60 : 30;
     #(watchdog_us * 1000.0);
     $display("ERROR: watchdog expired after %0d us in test %s: %0d beats in, %0d boundary beats out, %0d results checked",
              watchdog_us, test, u_source.accepted, u_sink.received, results_checked);

@@ -24,12 +24,15 @@ module rbd_tb_ahb (
   int          list_idle  [LIST];
   logic [31:0] list_read  [LIST];
   int          list_waits [LIST];
+  longint      list_edge  [LIST];
   int          list_count;
 
   int          errors;
   int          other_waits = 2;
   bit          trace;
   int          transfers;
+  int          commits;
+  longint      edges;
 
   // other slave on the bus, adding wait states
   logic other_busy;
@@ -47,8 +50,14 @@ module rbd_tb_ahb (
     list_count = 0;
     errors = 0;
     transfers = 0;
+    commits = 0;
+    edges = 0;
     trace = $test$plusargs("ahb_trace");
   end
+
+  // count rising edges, so that a step can be placed at an exact edge
+  always @(posedge clk)
+    edges <= edges + 1;
 
   // other slave's state, changed just after each rising edge
   logic accept_other;
@@ -82,6 +91,7 @@ module rbd_tb_ahb (
     list_idle[list_count] = idle;
     list_read[list_count] = 'x;
     list_waits[list_count] = 0;
+    list_edge[list_count] = 0;
     list_count++;
   endtask
 
@@ -141,10 +151,16 @@ module rbd_tb_ahb (
       end
       @(posedge clk);
       #0.1;
+
+      // A read samples its register, and a write takes effect, at the edge that ends the first data-phase cycle.
+      if (data_index >= 0 && waits == 0)
+        list_edge[data_index] = edges;
       if (ready) begin
         if (data_index >= 0) begin
           if (!list_write[data_index])
             list_read[data_index] = data;
+          else if (list_rbd[data_index] && list_addr[data_index][11:2] == 10'h001 && list_data[data_index][0])
+            commits++;
           list_waits[data_index] = waits;
           transfers++;
         end

@@ -8,7 +8,7 @@ module rbd_tb_sink (
   input  logic        bnd_tlast
 );
 
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 8192;
 
   // expected beats as {tlast, data}, with the bits to compare
   logic [67:0] expected [DEPTH];

@@ -10,7 +10,7 @@ module rbd_tb_source (
   output logic [1:0]   disp_tid
 );
 
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 8192;
 
   // beats as {pair, tuser, tlast, data}
   logic [259:0] beats [DEPTH];

@@ -20,8 +20,10 @@
       fail($sformatf("%s: IRQ_STATUS 0x%02h, bits 0x%02h must be set and 0x%02h clear", what, status[5:0], set, clear));
   endtask
 
+  // clear every interrupt source, and let ahb_irq follow
   task automatic clear_irq_status();
     write(IRQ_STATUS, 32'h3f);
+    wait_fabric(1);
   endtask
 
   // core reset alone, with the streams' hold rule relaxed while it is asserted
@@ -37,9 +39,16 @@
   task automatic fabric_reset_pulse(input int cycles);
     fabric_rst_n = 1'b0;
     #(cycles * fabric_period);
-    fabric_rst_n = 1'b1;
-    results_seen = 0;
+    fabric_release();
   endtask
+
+  // value of a writable register in a map's set
+  function automatic logic [31:0] register_value(input int map, input logic [11:0] addr);
+    for (int i = 0; i < REGISTERS; i++)
+      if (register_words[map * REGISTERS + i][43:32] == addr)
+        return register_words[map * REGISTERS + i][31:0];
+    return 'x;
+  endfunction
 
   // expect nothing more of a map that a core reset cut off
   task automatic abort_map(input int map);
@@ -102,15 +111,23 @@
     u_sink.ready_percent = 50;
     fork
       begin
-        wait_row(0, 17);
-        // Hold the sink long enough for 32 queued rows to stop the input.
+
+        // Stop the sink after 25 beats and hold it while map 0 ends. The credit then lets in every remaining row,
+        // and the flush at the map's end fills the output FIFO to 30 beats, so that its write pointer wraps past
+        // beats that still wait.
+        while (u_sink.next < 25)
+          wait_core(1);
         u_sink.ready_percent = 0;
-        wait_core(1000);
+        wait_core(1500);
+
+        // Then take a beat now and then, so that the full output FIFO wraps through every entry.
+        u_sink.ready_percent = 5;
+        wait_row(1, 20);
         u_sink.ready_percent = 80;
-        wait_row(1, 3);
+        wait_row(1, 23);
         u_source.stall_percent = 70;
         u_sink.ready_percent = 20;
-        wait_row(1, 12);
+        wait_row(1, 32);
         u_source.stall_percent = 10;
         u_sink.ready_percent = 95;
       end
@@ -190,6 +207,22 @@
   // ------------------------------------------------------------------
   // register access, wait states, interrupts and result banks
   // ------------------------------------------------------------------
+
+  // a distinct value for each register of the sweep
+  function automatic logic [31:0] sweep_value(input int index);
+    return 32'h9e37_79b9 * 32'(index + 1) ^ 32'h5a5a_0000;
+  endfunction
+
+  // bits that a writable register keeps
+  function automatic logic [31:0] field_mask(input logic [11:0] addr);
+    case (addr)
+      12'h020: return 32'h07ff_07ff;
+      12'h024: return 32'h0000_00ff;
+      12'h030: return 32'h0000_000f;
+      12'h034, 12'h040: return 32'h0000_ffff;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
   task automatic test_ahb_irq();
     logic [31:0] data;
     bit pulse_seen;
@@ -215,6 +248,29 @@
     u_ahb.run();
     if (u_ahb.list_read[2] !== 32'hbeefaa44)
       fail($sformatf("byte and halfword writes give 0x%08h, expected 0xbeefaa44", u_ahb.list_read[2]));
+    u_ahb.add(1'b1, 1'b1, FIT_K1, 32'h9999_5566, 3'd1);
+    u_ahb.add(1'b1, 1'b1, FIT_K1 + 12'd3, 32'h7700_0000, 3'd0);
+    u_ahb.add(1'b1, 1'b0, FIT_K1, '0);
+    u_ahb.run();
+    if (u_ahb.list_read[2] !== 32'h77ef5566)
+      fail($sformatf("low halfword and top byte writes give 0x%08h, expected 0x77ef5566", u_ahb.list_read[2]));
+
+    // every writable register, then writes to the same word with a high address bit set
+    for (int i = 0; i < REGISTERS; i++)
+      u_ahb.add(1'b1, 1'b1, register_words[i][43:32], sweep_value(i));
+    u_ahb.run();
+    for (int bit_index = 8; bit_index < 12; bit_index++) begin
+      for (int i = 0; i < REGISTERS; i++)
+        u_ahb.add(1'b1, 1'b1, register_words[i][43:32] | 12'(1 << bit_index), ~sweep_value(i));
+      u_ahb.run();
+    end
+    for (int i = 0; i < REGISTERS; i++)
+      u_ahb.add(1'b1, 1'b0, register_words[i][43:32], '0);
+    u_ahb.run();
+    for (int i = 0; i < REGISTERS; i++)
+      if (u_ahb.list_read[i] !== (sweep_value(i) & field_mask(register_words[i][43:32])))
+        fail($sformatf("register 0x%03h reads 0x%08h after the sweep, expected 0x%08h", register_words[i][43:32],
+                       u_ahb.list_read[i], sweep_value(i) & field_mask(register_words[i][43:32])));
     write(PENALTY, 32'hffffffff);
     expect_read(PENALTY, 32'h000000ff, 32'h000000ff, "PENALTY");
     write(MAP_SIZE, 32'h0400_0400);
@@ -358,13 +414,24 @@
     core_rst_n = 1'b0;
     #(CORE_RESET_CYCLES * core_period);
     abort_map(1);
-    u_source.limit = map_first_beat[2] + map_beats[2];
     accepted = u_source.accepted;
     core_rst_n = 1'b1;
 
-    // access in the first cycle after the core reset ends
-    read(STATUS, status);
+    // Offer map 2's first beat from the first cycle after the core reset ends, which is the fifth edge after the
+    // pin rises, and read the register file at once.
+    wait_core(3);
+    u_source.limit = map_first_beat[2] + map_beats[2];
     u_sink.hold_check = 1;
+    u_ahb.add(1'b1, 1'b0, STATUS, '0);
+    u_ahb.add(1'b1, 1'b0, PENALTY, '0);
+    u_ahb.run();
+    u_ahb.check_waits(2);
+    if (u_ahb.list_read[0][0] !== 1'b0 || u_ahb.list_read[0][2] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h right after core reset, expected no commit pending and no configuration held",
+                     u_ahb.list_read[0]));
+    if (u_ahb.list_read[1] !== register_value(0, PENALTY))
+      fail($sformatf("PENALTY 0x%08h after core reset, expected the register file to keep 0x%08h", u_ahb.list_read[1],
+                     register_value(0, PENALTY)));
     wait_core(40);
     if (u_source.accepted != accepted)
       fail("beats accepted after core reset before any commit");
@@ -384,10 +451,13 @@
     // access in the first cycle after the fabric reset ends
     u_ahb.add(1'b1, 1'b0, ID, '0);
     u_ahb.add(1'b1, 1'b1, IRQ_ENABLE, 32'h3f);
+    u_ahb.add(1'b1, 1'b0, IRQ_ENABLE, '0);
     u_ahb.run();
-    u_ahb.check_waits(2);
+    u_ahb.check_waits(3);
     if (u_ahb.list_read[0] !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after fabric reset gave 0x%08h", u_ahb.list_read[0]));
+    if (u_ahb.list_read[2] !== 32'h3f)
+      fail($sformatf("IRQ_ENABLE written in the first cycle after fabric reset reads 0x%08h", u_ahb.list_read[2]));
     finish_maps(3);
     check_irq_status(6'b000001, 6'b111110, "after the fabric reset");
     read(STATUS, status);
@@ -402,8 +472,7 @@
     while (u_sink.next < map_first_bnd[4] + map_bnd[4])
       wait_core(16);
     wait_core(800);
-    fabric_rst_n = 1'b1;
-    results_seen = 0;
+    fabric_release();
     write(IRQ_ENABLE, 32'h3f);
     finish_maps(4);
     expect_read(MAP_COUNT, 32'd1, '1, "MAP_COUNT after the held fabric reset");
@@ -421,11 +490,30 @@
     join
     abort_map(5);
     core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
-    results_seen = 0;
-    read(STATUS, status);
+
+    // offer map 6's first beat and read the registers in the first cycle after both resets end
+    fork
+      begin
+        wait_core(3);
+        u_source.limit = map_first_beat[6] + map_beats[6];
+      end
+      fabric_release();
+    join
+    u_ahb.add(1'b1, 1'b0, ID, '0);
+    u_ahb.add(1'b1, 1'b0, STATUS, '0);
+    u_ahb.add(1'b1, 1'b1, IRQ_ENABLE, 32'h3f);
+    u_ahb.run();
+    u_ahb.check_waits(3);
     u_sink.hold_check = 1;
-    write(IRQ_ENABLE, 32'h3f);
+    if (u_ahb.list_read[0] !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after both resets gave 0x%08h", u_ahb.list_read[0]));
+    if (u_ahb.list_read[1][0] !== 1'b0 || u_ahb.list_read[1][2] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h after both resets, expected no commit pending and no configuration held",
+                     u_ahb.list_read[1]));
+    accepted = u_source.accepted;
+    wait_core(40);
+    if (u_source.accepted != accepted)
+      fail("beats accepted after both resets before any commit");
     run_maps(6, 6);
     finish_maps(6);
 
@@ -472,6 +560,7 @@
       for (int offset = -16; offset <= 10; offset += 1 + which) begin
         logic [31:0] count_before;
         logic [31:0] count_after;
+        longint fall_edge;
         bit seen_before;
         clear_irq_status();
         read(MAP_COUNT, count_before);
@@ -486,17 +575,18 @@
         if (which == 0) begin
           core_reset_pulse(CORE_RESET_CYCLES);
         end else begin
+
+          // watch the interrupt up to the last edge before the reset takes effect, the third after the pin falls
+          fall_edge = u_ahb.edges;
           fabric_rst_n = 1'b0;
-          repeat (FABRIC_RESET_CYCLES) begin
-            @(negedge fabric_clk);
-            seen_before |= ahb_irq === 1'b1;
-          end
-          wait_fabric(1);
-          fabric_rst_n = 1'b1;
-          repeat (2) begin
-            @(negedge fabric_clk);
-            seen_before |= ahb_irq === 1'b1;
-          end
+          fork
+            #(FABRIC_RESET_CYCLES * fabric_period);
+            while (u_ahb.edges < fall_edge + 2) begin
+              @(negedge fabric_clk);
+              seen_before |= ahb_irq === 1'b1;
+            end
+          join
+          fabric_release();
           count_before = 0;
           write(IRQ_ENABLE, 32'h01);
         end
@@ -521,5 +611,362 @@
           commit_map(7);
       end
     end
+
+
+    // core reset with map 8's boundary beats queued behind a stalled sink
+    $display("resets: core reset with boundary beats queued");
+    read(MAP_COUNT, data);
+    results_seen = data;
+    commit_map(8);
+    u_sink.ready_percent = 0;
+    u_source.restart(map_first_beat[8]);
+    u_source.limit = map_first_beat[8] + map_beats[8];
+    u_sink.expect_from(map_first_bnd[8], map_bnd[8]);
+    wait_row(8, map_rows[8] - 1);
+    for (int polls = 0; polls < 400 && bnd_tvalid !== 1'b1; polls++)
+      wait_core(1);
+    wait_core(30);
+    if (bnd_tvalid !== 1'b1)
+      fail("no boundary beat waiting before the core reset");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    map_aborted[8] = 1'b1;
+    u_sink.expect_from(map_first_bnd[8], 0);
+    u_sink.ready_percent = 100;
+    wait_core(100);
+
+    // the next map after that reset, with nothing of map 8 before it
+    commit_map(7);
+    u_source.restart(map_first_beat[7]);
+    u_source.limit = map_first_beat[7] + map_beats[7];
+    u_sink.expect_from(map_first_bnd[7], map_bnd[7]);
+    wait_row(7, map_rows[7] - 1);
+    wait_count(data);
+    check_result(7, 1'b0);
+    results_seen++;
+
+    // In scan mode the synchronizer is bypassed, so the fabric reset follows its pin from the next edge.
+    $display("resets: fabric reset in scan mode");
+    scan_mode = 1'b1;
+    wait_fabric(2);
+    fabric_rst_n = 1'b0;
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    if (ahb_hreadyout !== 1'b0 || ahb_irq !== 1'b0)
+      fail("ahb_hreadyout or ahb_irq high at the first edge of a fabric reset in scan mode");
+    #0.2;
+    fabric_rst_n = 1'b1;
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    if (ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout low at the first edge after a fabric reset in scan mode");
+    scan_mode = 1'b0;
+    results_seen = 0;
+    wait_fabric(8);
     end_test(maps - 2 + swept_results);
+  endtask
+
+  // ------------------------------------------------------------------
+  // requests that meet on one register or crossing
+  // ------------------------------------------------------------------
+
+  // offer one map of the case again, with nothing else in flight
+  task automatic feed_map(input int map);
+    u_source.restart(map_first_beat[map]);
+    u_source.limit = map_first_beat[map] + map_beats[map];
+    u_sink.expect_from(map_first_bnd[map], map_bnd[map]);
+  endtask
+
+  // wait for a map's last boundary beat, and give the fabric edge of that moment
+  task automatic wait_map_out(input int map, output longint at_edge);
+    int polls;
+    polls = 0;
+    while (u_sink.next < map_first_bnd[map] + map_bnd[map] && polls < 20000) begin
+      wait_core(1);
+      polls++;
+    end
+    if (polls >= 20000)
+      fail($sformatf("map %0d: %0d of %0d boundary beats", map, u_sink.next - map_first_bnd[map], map_bnd[map]));
+    at_edge = u_ahb.edges;
+  endtask
+
+  // wait for an enabled interrupt source, and give the edge that set it (ahb_irq follows one edge later)
+  task automatic wait_irq(output longint at_edge);
+    int polls;
+    polls = 0;
+    while (ahb_irq !== 1'b1 && polls < 4000) begin
+      @(negedge fabric_clk);
+      polls++;
+    end
+    if (ahb_irq === 1'b1) begin
+      at_edge = u_ahb.edges - 1;
+    end else begin
+      at_edge = -1;
+      fail("interrupt did not rise");
+    end
+  endtask
+
+  // wait until MAP_COUNT has passed a value
+  task automatic wait_count(input logic [31:0] count);
+    logic [31:0] data;
+    for (int polls = 0; polls < 500; polls++) begin
+      read(MAP_COUNT, data);
+      if (data > count)
+        return;
+      wait_fabric(8);
+    end
+    fail($sformatf("MAP_COUNT stays at %0d", count));
+  endtask
+
+  // Run the queued transfers so that the first one ends its first data-phase cycle at an edge. That is the edge
+  // at which a read samples its register and a write takes effect.
+  task automatic run_at(input longint at_edge);
+    while (u_ahb.edges < at_edge - 3) begin
+      @(posedge fabric_clk);
+      #0.2;
+    end
+    u_ahb.run();
+  endtask
+
+  // INFO of a result bank against a map's result
+  function automatic bit info_matches(input logic [31:0] info, input int map, input logic [1:0] flags);
+    return info[1:0] == flags && info[5:2] == result_words[map * RESULT_WORDS][5:2]
+           && info[26:16] == result_words[map * RESULT_WORDS][26:16];
+  endfunction
+
+  task automatic expect_snapshot(input logic [11:0] bank, input int map, input string what);
+    logic [31:0] data;
+    for (int i = 1; i <= 4; i++) begin
+      read(bank + 12'(4 * i), data);
+      if (data !== result_words[map * RESULT_WORDS + i])
+        fail($sformatf("%s: word %0d of the snapshot is 0x%08h, expected map %0d's 0x%08h", what, i, data, map,
+                       result_words[map * RESULT_WORDS + i]));
+    end
+  endtask
+
+  task automatic expect_info(input logic [11:0] bank, input int map, input logic [1:0] flags, input string what);
+    logic [31:0] info;
+    read(bank, info);
+    if (!info_matches(info, map, flags))
+      fail($sformatf("%s: INFO 0x%08h, expected map %0d's with new and overrun 0b%02b", what, info, map,
+                     {flags[1], flags[0]}));
+  endtask
+
+  task automatic test_requests();
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [11:0] bank;
+    longint out_edge;
+    longint arrival;
+    longint sample;
+    longint delay;
+    longint taken;
+    int commit_delay;
+    int hits;
+    int snapshot_map;
+    int expected;
+    bit accepted;
+    start_test();
+    commit_map(0);
+    bank = 12'h100 + 12'(32 * map_pair[0]);
+    if (map_pair[1] != map_pair[0] || map_pair[5] != 0 || map_pair[4] != 2 || map_pair[6] != 2)
+      fail("the requests case does not have the camera pairs that the run needs");
+
+    // time from the last boundary beat to the result's arrival
+    write(IRQ_ENABLE, 32'h01);
+    clear_irq_status();
+    feed_map(0);
+    wait_map_out(0, out_edge);
+    wait_irq(arrival);
+    delay = arrival - out_edge;
+    $display("requests: a result arrives %0d fabric cycles after its map's last boundary beat", delay);
+    expect_info(bank, 0, 2'b01, "first result");
+    expect_snapshot(bank, 0, "first result");
+
+    // An INFO read in the arrival cycle takes the old, unread result, and the new one stays unread without overrun.
+    hits = 0;
+    for (int k = -2; k <= 2; k++) begin
+      read(MAP_COUNT, count);
+      feed_map(0);
+      wait_map_out(0, out_edge);
+      wait_count(count);
+      clear_irq_status();
+      feed_map(1);
+      wait_map_out(1, out_edge);
+      u_ahb.add(1'b1, 1'b0, bank, '0);
+      fork
+        run_at(out_edge + delay + k);
+        wait_irq(arrival);
+      join
+      sample = u_ahb.list_edge[0];
+      data = u_ahb.list_read[0];
+      $display("requests: INFO read at edge %0d, result arrives at edge %0d", sample, arrival);
+      if (sample <= arrival) begin
+        hits += sample == arrival ? 1 : 0;
+        if (!info_matches(data, 0, 2'b01))
+          fail($sformatf("INFO read %0d cycles before the arrival gave 0x%08h, expected the old result, unread",
+                         arrival - sample, data));
+        check_irq_status(6'b001001, 6'b010000, "INFO read before or at the arrival");
+        expect_snapshot(bank, 0, "INFO read before or at the arrival");
+        expect_info(bank, 1, 2'b01, "after an INFO read before or at the arrival");
+      end else begin
+        if (!info_matches(data, 1, 2'b11))
+          fail($sformatf("INFO read %0d cycles after the arrival gave 0x%08h, expected the new result with overrun",
+                         sample - arrival, data));
+        check_irq_status(6'b011001, 6'b000000, "INFO read after the arrival");
+        expect_info(bank, 1, 2'b00, "after an INFO read after the arrival");
+      end
+      expect_snapshot(bank, 1, "second INFO read");
+    end
+    if (hits == 0)
+      fail("no INFO read met the arrival of a result");
+
+    // a Y0 read in the arrival cycle returns the snapshot
+    hits = 0;
+    snapshot_map = 1;
+    for (int k = -1; k <= 1; k++) begin
+      int map;
+      map = 1 - snapshot_map;
+      clear_irq_status();
+      feed_map(map);
+      wait_map_out(map, out_edge);
+      u_ahb.add(1'b1, 1'b0, bank + 12'h004, '0);
+      fork
+        run_at(out_edge + delay + k);
+        wait_irq(arrival);
+      join
+      sample = u_ahb.list_edge[0];
+      hits += sample == arrival ? 1 : 0;
+      $display("requests: Y0 read at edge %0d, result arrives at edge %0d", sample, arrival);
+      if (u_ahb.list_read[0] !== result_words[snapshot_map * RESULT_WORDS + 1])
+        fail($sformatf("Y0 read %0d cycles from the arrival gave 0x%08h, expected the snapshot's 0x%08h", sample - arrival,
+                       u_ahb.list_read[0], result_words[snapshot_map * RESULT_WORDS + 1]));
+      expect_info(bank, map, 2'b01, "after a Y0 read at the arrival");
+      expect_snapshot(bank, map, "after a Y0 read at the arrival");
+      snapshot_map = map;
+    end
+    if (hits == 0)
+      fail("no Y0 read met the arrival of a result");
+
+    // A COMMIT at the edge at which the pending commit is taken is accepted, and the next map uses its set.
+    $display("requests: COMMIT against the end of a pending commit");
+    bank = 12'h100 + 12'(32 * map_pair[2]);
+    write_registers(2);
+    write(IRQ_ENABLE, 32'h20);
+    clear_irq_status();
+    u_ahb.add(1'b1, 1'b1, CTRL, 32'h1);
+    fork
+      u_ahb.run();
+      wait_irq(taken);
+    join
+    commit_delay = int'(taken - u_ahb.list_edge[0]);
+    $display("requests: COMMIT_TAKEN %0d fabric cycles after the COMMIT", commit_delay);
+    wait_commit("first commit");
+    hits = 0;
+    for (int k = -2; k <= 1; k++) begin
+      write(PENALTY, register_value(2, PENALTY));
+      clear_irq_status();
+      u_ahb.add(1'b1, 1'b1, CTRL, 32'h1);
+      u_ahb.add(1'b1, 1'b1, PENALTY, register_value(3, PENALTY));
+      u_ahb.add(1'b1, 1'b1, CTRL, 32'h1, 3'd2, commit_delay - 2 + k > 0 ? commit_delay - 2 + k : 0);
+      fork
+        u_ahb.run();
+        wait_irq(taken);
+      join
+      u_ahb.check_waits(3);
+      sample = u_ahb.list_edge[2];
+      $display("requests: second COMMIT at edge %0d, first taken at edge %0d", sample, taken);
+      wait_commit("second commit");
+      read(IRQ_STATUS, data);
+      accepted = sample >= taken;
+      hits += sample == taken ? 1 : 0;
+      if (data[IRQ_REFUSED] == accepted)
+        fail($sformatf("COMMIT %0d cycles from the end of a pending commit: COMMIT_REFUSED is %0d", sample - taken,
+                       data[IRQ_REFUSED]));
+      expected = accepted ? 3 : 2;
+      read(MAP_COUNT, count);
+      feed_map(expected);
+      wait_map_out(expected, out_edge);
+      wait_count(count);
+      check_result(expected, 1'b0);
+    end
+    if (hits == 0)
+      fail("no COMMIT met the end of a pending commit");
+
+    // results that replace each other while the fabric is in reset
+    $display("requests: three results while the fabric is in reset");
+    write_registers(4);
+    write(CTRL, 32'h1);
+    wait_commit("commit before the fabric reset");
+    fabric_rst_n = 1'b0;
+    u_source.restart(map_first_beat[4]);
+    u_source.limit = map_first_beat[6] + map_beats[6];
+    u_sink.expect_from(map_first_bnd[4], map_bnd[4] + map_bnd[5] + map_bnd[6]);
+    wait_map_out(6, out_edge);
+    wait_core(1500);
+    fabric_release();
+    write(IRQ_ENABLE, 32'h01);
+    wait_irq(arrival);
+
+    // camera pair 0 crosses first, and pair 2's result comes at least one handshake later
+    expect_read(12'h100 + 12'(32 * 2), 32'h0, '1, "pair 2's INFO when the first result after the fabric reset arrives");
+    wait_fabric(200);
+    expect_read(MAP_COUNT, 32'd2, '1, "MAP_COUNT after results kept in a fabric reset");
+    check_irq_status(6'b010001, 6'b100110, "results kept in a fabric reset");
+    check_result(5, 1'b0);
+    check_result(6, 1'b1);
+
+    // A RESULT clear at the arrival edge loses to the event. OVERRUN, set by the same arrival, shows the edge.
+    $display("requests: RESULT cleared against a new result");
+    bank = 12'h100 + 12'(32 * map_pair[0]);
+    read(MAP_COUNT, count);
+    feed_map(0);
+    wait_map_out(0, out_edge);
+    wait_count(count);
+    write(IRQ_ENABLE, 32'h10);
+    hits = 0;
+    for (int k = -2; k <= 2; k++) begin
+      clear_irq_status();
+      feed_map(1 - (k & 1));
+      wait_map_out(1 - (k & 1), out_edge);
+      u_ahb.add(1'b1, 1'b1, IRQ_STATUS, 32'h01);
+      fork
+        run_at(out_edge + delay + k);
+        wait_irq(arrival);
+      join
+      sample = u_ahb.list_edge[0];
+      hits += sample == arrival ? 1 : 0;
+      $display("requests: RESULT cleared at edge %0d, result arrives at edge %0d", sample, arrival);
+      read(IRQ_STATUS, data);
+      if (data[IRQ_RESULT] != (sample <= arrival) || !data[IRQ_OVERRUN])
+        fail($sformatf("IRQ_STATUS 0x%02h after RESULT was cleared %0d cycles from a new result", data[5:0],
+                       sample - arrival));
+    end
+    if (hits == 0)
+      fail("no RESULT clear met the arrival of a result");
+
+    // A fabric reset that takes effect two edges before a result's bank write cuts its transfer. The result stays
+    // in the core, and a newer one of the same camera pair replaces it with the lost mark.
+    $display("requests: fabric reset across a result's transfer, then a newer result");
+    feed_map(0);
+    wait_map_out(0, out_edge);
+    while (u_ahb.edges < out_edge + delay - 5) begin
+      @(posedge fabric_clk);
+      #0.2;
+    end
+    fabric_rst_n = 1'b0;
+    feed_map(1);
+    wait_map_out(1, out_edge);
+    wait_core(1500);
+    fabric_release();
+    write(IRQ_ENABLE, 32'h01);
+    wait_irq(arrival);
+    wait_fabric(200);
+    expect_read(MAP_COUNT, 32'd1, '1, "MAP_COUNT after a result replaced the one whose transfer a reset cut");
+    check_irq_status(6'b011001, 6'b100110, "result replaced the one whose transfer a reset cut");
+    check_result(1, 1'b1);
+
+    read(MAP_COUNT, count);
+    results_seen = count;
+    result_next = maps;
+    end_test(results_checked);
   endtask

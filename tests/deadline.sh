@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-build=build/bench/deadline
+build=build/bench2/deadline
 mkdir -p "$build"
 
 # list the RTL in the order of design.json

@@ -39,6 +39,17 @@ def road(seed, curb, drift=0.0, bend=0.0, step=160, noise=6, invalid=0.0, side="
             "step": step, "noise": noise, "invalid": invalid, "side": side}
 
 
+def walk(seed, width, rows, start, jump=2, step=400, level=8 << 4):
+    # A boundary that moves up to two columns either way on every row, on a flat road at the given level.
+    rng = np.random.default_rng(seed)
+    curb = start
+    data = []
+    for _ in range(rows):
+        curb = int(min(width - 4, max(4, curb + rng.integers(-jump, jump + 1))))
+        data.append([level + (step if column < curb else 0) + int(rng.integers(-4, 5)) for column in range(width)])
+    return {"kind": "explicit", "rows": data}
+
+
 def size(width, rows, **more):
     fields = {"width": width, "rows": rows, "fit_cx": (width // 2) << 4}
     fields.update(more)
@@ -67,6 +78,8 @@ def minima_late():
     return [
         {"pair": 0, "registers": size(1024, 24), "disparity": road(6, 840, drift=0.5, bend=0.12, noise=4)},
         {"pair": 1, "registers": size(1024, 20), "disparity": road(7, 10, drift=-0.3, noise=4)},
+        {"pair": 0, "registers": size(1024, 24, penalty=0, a0={0: 8 << 16}, a1={0: 0}),
+         "disparity": walk(3, 1024, 24, 900)},
     ]
 
 
@@ -81,13 +94,54 @@ def maps_pairs():
          "disparity": road(10, 16, noise=20, invalid=0.05)},
         {"pair": 1, "registers": size(96, 17, penalty=255, shift=[1] * 16),
          "disparity": road(11, 70, drift=-1.2)},
+
+        # Fit constants far out of their useful range, so that products and sums saturate both ways and a negative
+        # initial covariance drives s below 1.
+        {"pair": 3, "registers": dict(size(32, 16, penalty=48, shift=[4] * 16, fit_k1=1 << 24, fit_k2=0x7FFFFFFF,
+                                           fit_cx=0xFFFF, fit_lambda=1 << 30, fit_p0=1 << 20, fit_dmin=16),
+                                      a0={3: 1 << 12}, a1={3: 1 << 22}),
+         "disparity": road(41, 4)},
+
+        # random disparity far below and far above the road, with no shift, so that residuals and costs saturate;
+        # the second map lies wholly above the horizon
+        {"pair": 0, "registers": dict(size(32, 16, shift=[0] * 16, fit_k1=16 << 20, fit_k2=1 << 24,
+                                           fit_lambda=round((1 << 30) / 0.99), fit_p0=64 << 20),
+                                      a0={0: 3000 << 16}, a1={0: 0}),
+         "disparity": {"kind": "random", "seed": 42}},
+        {"pair": 1, "registers": {"a0": {1: -(2000 << 16)}, "a1": {1: 0}},
+         "disparity": {"kind": "random", "seed": 43}},
+
+        # A road profile that sits on a rounding edge of d_road, so that the low bits of A0 and the upper bits of
+        # a negative A2 reach the output.
+        {"pair": 2, "registers": dict(size(32, 16, shift=[3] * 16, fit_k1=16 << 20, fit_k2=1 << 24, fit_dmin=1,
+                                           fit_lambda=round((1 << 30) / 0.99), fit_p0=64 << 20),
+                                      a0={2: 2045 + (128 << 12)}, a1={2: 256}, a2={2: -1024}),
+         "disparity": road(44, 12, drift=0.4)},
+
+        # d_road of 99 + 7y sixteenths of a pixel, whose reciprocals hang on single bits of the seed table
+        {"pair": 0, "registers": dict(size(32, 16, fit_k1=16 << 20, fit_dmin=1), a0={0: 99 << 12}, a1={0: 7 << 20},
+                                      a2={0: 0}),
+         "disparity": road(45, 20, drift=-0.3)},
+
+        # a road that falls below FIT_DMIN on the last row only, so that the map ends on a horizon row
+        {"pair": 1, "registers": dict(size(32, 16, shift=[3] * 16, fit_k1=16 << 20, fit_k2=1 << 24, fit_dmin=3,
+                                           fit_lambda=round((1 << 30) / 0.99), fit_p0=64 << 20),
+                                      a0={1: 2 << 16}, a1={1: -(1 << 21)}, a2={1: 0}),
+         "disparity": road(47, 12, drift=0.3)},
+
+        # the most negative FIT_K1 with the largest FIT_K2, FIT_LAMBDA and FIT_P0, so that sums saturate upwards
+        # and the regressor products downwards
+        {"pair": 3, "registers": dict(size(32, 16, fit_k1=0x80000000, fit_k2=0x7FFFFFFF, fit_cx=0,
+                                           fit_lambda=0x7FFFFFFF, fit_p0=0x7FFFFFFF, fit_dmin=16),
+                                      a0={3: 1 << 16}, a1={3: 1 << 21}, a2={3: 0}),
+         "disparity": road(48, 20, drift=-0.5)},
     ]
 
 
 def stalls():
     return [
-        {"pair": 1, "registers": size(80, 20), "disparity": road(12, 30, drift=0.5, invalid=0.02)},
-        {"pair": 3, "disparity": road(13, 55, drift=-0.4)},
+        {"pair": 1, "registers": size(80, 56), "disparity": road(12, 30, drift=0.5, invalid=0.02)},
+        {"pair": 3, "registers": size(80, 40), "disparity": road(13, 55, drift=-0.4)},
     ]
 
 
@@ -127,7 +181,21 @@ def resets():
     return [
         {"pair": index % 4, "registers": size(48, 16) if index == 0 else None,
          "disparity": road(27 + index, 12 + 4 * index, drift=0.2 * (index - 3))}
-        for index in range(8)
+        for index in range(9)
+    ]
+
+
+def requests():
+    # Maps 2 and 3 differ only in the penalty, so that the map after a commit shows which set the core took. Map 1
+    # has a framing error, so that its INFO differs from map 0's.
+    return [
+        {"pair": 1, "registers": size(32, 16), "disparity": road(35, 10, drift=0.3)},
+        {"pair": 1, "disparity": road(36, 20, drift=-0.4), "framing": [{"row": 2, "beat": 1, "tuser": 1}]},
+        {"pair": 0, "disparity": road(37, 8, drift=0.6, noise=12)},
+        {"pair": 0, "registers": {"penalty": 0}, "disparity": road(37, 8, drift=0.6, noise=12)},
+        {"pair": 2, "registers": {"penalty": 48}, "disparity": road(38, 14, drift=0.2)},
+        {"pair": 0, "disparity": road(39, 22, drift=-0.2)},
+        {"pair": 2, "disparity": road(40, 6, drift=0.5)},
     ]
 
 
@@ -142,6 +210,7 @@ CASES = {
     "commit_reset": commit_reset,
     "ahb_irq": ahb_irq,
     "resets": resets,
+    "requests": requests,
 }
 
 
@@ -154,10 +223,20 @@ def check_intent(name, outputs):
         early = [(beat >> 16) & 0x3FF for beat in outputs[1].beats if not (beat >> 39) & 1]
         if not early or not all(column < 16 for column in early):
             raise SystemExit(f"minima_late: boundaries outside beat 0: {early}")
+    if name == "requests":
+        if outputs[2].beats == outputs[3].beats or outputs[2].result == outputs[3].result:
+            raise SystemExit("requests: maps 2 and 3 give the same outputs for both penalties")
+        if outputs[0].errors == outputs[1].errors:
+            raise SystemExit("requests: maps 0 and 1 have the same INFO")
+        for first, second in ((0, 1), (4, 6)):
+            if outputs[first].result == outputs[second].result:
+                raise SystemExit(f"requests: maps {first} and {second} give the same result")
     if name == "maps_pairs":
         horizon = sum((beat >> 38) & 1 for output in outputs for beat in output.beats)
         if horizon == 0:
             raise SystemExit("maps_pairs: no row above the horizon")
+        if outputs[6].result["rows_fitted"] != 0:
+            raise SystemExit("maps_pairs: the last map is not wholly above the horizon")
 
 
 def write_case(name):
