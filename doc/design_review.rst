@@ -10,9 +10,14 @@ severity, the fix now in the specification, and the testbench run or flow
 run that covers it. Rows R11 to R14 are four further cases with their
 fixes.
 
-None of the covering runs has been run yet: the testbench, the trial
-synthesis and the placed timing wait for the RTL. Only the reference
-model's own tests (``model/test_model.py``) have been run.
+The testbench runs named below passed under ``signoff run signoff/rbd.toml
+--only lock,design,bench,coverage,mutants`` on commit d373d2c, and the
+four-state simulation passed on commit 1917ddf (``runs/own_checks.rst``).
+The RTL assertions named below are evaluated in every testbench run. The
+trial synthesis of ``u_fit`` and the placed timing are recorded in
+``runs/synthesis.rst`` and ``runs/place.rst``. Gate-level simulation and
+the sign-off clock-domain crossing check have not been run, because the
+block is not routed yet.
 
 .. list-table::
    :header-rows: 1
@@ -157,10 +162,11 @@ model's own tests (``model/test_model.py``) have been run.
        map of pair 0 ends can read PSI to K1 after the next map, of pair 1,
        has arrived, and gets a result mixed from two camera pairs.
      - wrong function
-     - Reading INFO copies the bank to a snapshot, and Y0 to K1 read the
-       snapshot. A result that arrives with an INFO read stays unread.
-     - maps_pairs (results of four pairs read in turn); ahb_irq (reads
-       racing arrivals of one pair)
+     - One result bank per camera pair, with an overrun bit. Reading INFO
+       copies the bank to a snapshot, and Y0 to K1 read the snapshot. A
+       result that arrives with an INFO read stays unread.
+     - maps_pairs (results of four pairs read in turn); ahb_irq and
+       requests (INFO and Y0 reads in the cycle a result arrives, overrun)
    * - R14
      - An asynchronous reset assertion that reaches functional flip-flops
        or clock-gate enables directly is an untimed path, and release or
@@ -169,5 +175,38 @@ model's own tests (``model/test_model.py``) have been run.
      - Each reset passes two asynchronously cleared flip-flops and two
        retiming flip-flops; only the last drives logic and gate enables,
        and every functional flip-flop resets synchronously.
-     - resets (random start state, each reset at its minimum length);
-       clock-domain crossing check at sign-off
+     - resets (each reset at its minimum length, in mid-traffic);
+       four-state simulation; clock-domain crossing check at sign-off
+       (not run yet)
+   * - R15
+     - A source that stalls inside a narrow row lets the next row start 7
+       cycles after the row's last beat, so two row minima come as little
+       as B + 6 cycles apart and a traceback starts before the previous
+       one has ended (found by the traceback unit's own testbench at 32 to
+       240 columns).
+     - wrong function
+     - The next row's first beat waits max(7, 23 - B) cycles after the
+       row's last beat, so row ends stay at least 22 cycles apart. An RTL
+       assertion checks that walks start at least 18 cycles apart.
+     - stalls and widths, with that assertion
+   * - R16
+     - A traceback read that matches delay-line words by macro and address
+       alone picks up row y+1's first words, which share row y-15's slot
+       and are already in the line during the walk, or the next map's
+       row 0 (found by the traceback unit's own testbench).
+     - wrong function
+     - A word matches only if it entered the delay line before the row
+       minimum that started the walk.
+     - minima_late (boundary in beat 0 of the oldest row at 1,024 columns)
+   * - R17
+     - A fabric reset at the edge after a result's bank write cleared the
+       bank after the core had seen the acknowledge, so the result was never
+       shown; a write 2 cycles after ``fabric_rst_n`` rose completed with
+       no wait state while the register file was still in reset and was
+       lost (found by the resets run).
+     - wrong function
+     - The acknowledge rises one edge after the bank write, and a reset up
+       to that edge leaves the result with the core to send again.
+       ``ahb_hreadyout`` is low while the fabric reset is in effect, and
+       the minimum fabric reset is 4 cycles.
+     - resets and requests
