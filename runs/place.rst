@@ -64,20 +64,121 @@ then places every pipeline register of ``u_score`` and ``u_dp`` into its
 lane band (lane 0 to the south), with the bits of each register in order up
 a column, and fixes it. Repair and legalization follow.
 
-The first placed run of this netlist was still in global placement when
-this record was written, so its timing, congestion and utilization are not
-recorded yet. Global placement is slow at this size: the first
-timing-driven repair inside it took about 20 minutes before the Nesterov
-iterations went on.
+Two placements of the full netlist were run. Run A placed the netlist of
+RTL b3354eb (137,868 instances). Run B placed the netlist of RTL 1917ddf
+(138,969 instances: the crossing fix and the Icarus-friendly fit tables),
+in ``build/flow_b``, and is the placed design of record. Global placement
+took 26 to 28 minutes on 8 threads in both, most of it in the two
+timing-driven repair passes inside it.
+
+Run B's first placement stage repaired setup with the stock slew margin
+and stopped at -62.1 ps with ``RSZ-0062 Unable to repair all setup
+violations``. The worst path ran from the fixed slice register
+``u_score.g_lane[10].quad_sum_q[3]`` to the fixed ``right_sum_q[20]`` of
+the same lane, and its two end nets were long wires under the slew limit:
 
 .. code-block:: text
 
-   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
-   [INFO GPL-0101]    Iter: 275, overflow: 0.633, keep resizer changes at: 1, HPWL: 888291080
-       1540 |   0.3406 |  8.997221e+05 |   -0.14% |  5.31e-07 |
+   22.0  286.5  159.0  159.0 ^ u_score.g_lane[10].quad_sum_q[3]/QN (SDFHx1_ASAP7_75t_L)
+   21.6  276.6  121.0  925.1 ^ _135133_/Y (AO21x1_ASAP7_75t_L)
+        299.5   44.0  969.0 ^ u_score.g_lane[10].right_sum_q[20]/D (SDFHx1_ASAP7_75t_L)
+                      -62.1   slack (VIOLATED)
 
-At that rate the flow through global placement and its global route does
-not fit in a 20-minute CI run.
+The slice registers are fixed in their bit positions while the logic
+between them is placed freely, so their nets are long; at 280 to 300 ps of
+slew they cost each such path about 120 ps. The placement stage now runs
+``repair_design -slew_margin 20 -cap_margin 20``, which buffers them, and
+allows ``repair_timing`` 1,000 passes. The rerun of the placement stage
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run A
+     - Run B, first
+     - Run B, rerun
+   * - worst setup slack, core_clk (ps)
+     - -1.8
+     - -62.1
+     - -43.4
+   * - setup TNS (ps)
+     - -9.9
+     - not recorded
+     - -11,409
+   * - worst setup slack, fabric_clk (ps)
+     - +564.0
+     - +597.8
+     - +596.8
+   * - buffers inserted by repair_design
+     - 15,231
+     - 14,910
+     - 24,349
+   * - placed instances
+     - 153,931
+     - 154,123
+     - 163,470
+   * - design area, cells and macros (um2)
+     - 34,908 (58%)
+     - 34,908 (58%)
+     - 35,653 (59%)
+   * - SLVT cells
+     - 0.8%
+     - 1.3%
+     - 1.6%
+   * - global-route overflow after global placement
+     - 0
+     - 0
+     - 0
+
+Run B's rerun is within the 50 ps that the placed design may miss by
+before the clock tree, but 1,295 endpoints failed before repair and
+642 still fail after it, so the margin left for the clock tree and
+wires is small. The remaining paths are the scorer's window sums
+(``left_sum_q``, ``right_sum_q``) and the DP's candidate and cost
+registers, all between fixed slice registers. The spine cut and the
+macro pin edges showed no overflow markers:
+
+.. code-block:: text
+
+   FLOW spine 95.9 um wide: worst lane cut crossed by 1067 nets against 5661 vertical tracks on M3, M5 and two thirds of M7
+   FLOW overflow markers: 0 in the spine, 0 at macro pin edges, 0 elsewhere
+
+Scan stitching after global placement built 16 chains of 1,473 to 1,474
+flops with 4 lockup latches. The floorplan check on run B's placed
+database passed all 43 items, the slice check found all 8,336 slice
+registers at their assignment, and the Vt check counted 2,634 SLVT cells
+of 163,470 (1.61%).
+
+``signoff run --early`` on run B's placed database first failed, because
+the stitched scan ports had functional input and output delays that no
+budget of the specification gives:
+
+.. code-block:: text
+
+   FAIL  sdc          21 of 23 items passed, 178 s
+           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.5] ns as written at SS)
+
+On the floorplan database the same check had passed, since the ports drove
+nothing before stitching. In func mode the scan ports now have a
+``set_max_delay`` of one core period with clock latency ignored and no
+hold check, with the reason beside it, and keep their 2.0 ns budget in
+shift mode. The SI arcs exist with ``scan_en`` held at 0, so without a
+bound they were unconstrained endpoints. The rerun on the same database:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 15 s
+   PASS  exceptions   3 of 3 items passed, 169 s
+   PASS  constrained  19 of 19 items passed, 170 s
+   PASS  sdc          23 of 23 items passed, 170 s
+   figures: timed_endpoints=99156 exceptions=18 excepted_endpoints=3248 max_delays_ns=1
+   SIGNOFF PARTIAL rbd (not signed off): 5 passed
+
+Run B was placed with the earlier scan port delays; the change touches
+only the scan ports' paths in func mode.
 
 Checks of the flow itself
 -------------------------
@@ -113,8 +214,11 @@ turned from MY to R0, and it failed as it should:
 Not done or not checked
 -----------------------
 
-- The scan chains are not stitched yet, so the check's chain item fails on
-  every database until stitching is added after global placement.
+- The first chain trace of the floorplan check followed functional
+  buffers on the scan flops' QN nets and found only 3 of run A's 16
+  chains. It now searches each buffer tree for the next SI pin, and with
+  one SI disconnected in a copy of run A's database it reported
+  ``MISS scan chains: 15 of 16 chains traced`` and failed.
 - The signal-layer item of the check finds no wires at placement, so it
   holds only the flow's settings until the design is routed.
 - Static IR drop of the grid was not analyzed. The M8 and M9 resistances

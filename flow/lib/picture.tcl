@@ -11,7 +11,16 @@ if {![info exists ::picture_window]} {
   gui::fit
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Blockages/*" visible true
+
+  # highlight the main units, one color group each
+  set group 0
+  foreach pattern {u_score.* u_dp.* u_residual.* u_fit.* u_ground.* u_decision.* u_traceback.* u_ahb.*} {
+    select -type Inst -name $pattern -highlight $group
+    incr group
+  }
+  gui::clear_selections
   save_image -width 560 runs/place.png
 }

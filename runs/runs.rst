@@ -1,0 +1,78 @@
+Runs of rbd
+===========
+
+One row per run that decided something. Timing is at SS in func mode with
+ideal clocks before the clock tree, estimated parasitics after placement,
+5% derates and the specification's uncertainty. Area is the standard-cell
+area at synthesis and the design area with the macros after placement.
+Each run has its record beside this table. No run has reached routing, so
+the DRC column is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 10 10 9 10 8 12
+
+   * - Run (netlist, record)
+     - Stage reached
+     - Instances
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis, RTL b3354eb (synthesis.rst)
+     - synthesis
+     - 137,868
+     - +89
+     - 0
+     - -8.7 ps (inputs)
+     - n/a
+     - n/a
+     - 19,900
+   * - placement A, RTL b3354eb (place.rst)
+     - placement
+     - 153,931
+     - -1.8
+     - -9.9
+     - not timed
+     - 0
+     - not run
+     - 34,908 with macros (58%)
+   * - clock tree A, RTL b3354eb (route.rst)
+     - clock tree, stopped
+     - 153,931
+     - -324.9
+     - -66,400
+     - -137.9 ps
+     - n/a
+     - not run
+     - not recorded
+   * - synthesis B, RTL 1917ddf (place.rst)
+     - synthesis
+     - 138,969
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 19,989
+   * - placement B, first, RTL 1917ddf (place.rst)
+     - placement
+     - 154,123
+     - -62.1
+     - not recorded
+     - not timed
+     - 0
+     - not run
+     - 34,908 with macros (58%)
+   * - placement B, rerun with slew margins (place.rst)
+     - placement
+     - 163,470
+     - -43.4
+     - -11,409
+     - not timed
+     - 0
+     - not run
+     - 35,653 with macros (59%)
+
