@@ -10,7 +10,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/flow/views/`` from the
-routed database.
+routed database. The block has not been routed yet, so the views below
+have been written only from a trial database, and none is handed off.
 
 ================== ==========================================================
 View               Use
@@ -65,7 +66,8 @@ Every input expects a driver no stronger than BUFx2_ASAP7_75t_L and every
 output drives up to 5 fF within the port budgets of the specification
 (disparity stream 450 ps, boundary stream 500 ps, AHB-Lite 800 ps, counted
 from the mean clock arrival at the block's port registers). Outputs come
-from registers, and inputs reach a register through a few gates.
+from registers (``doc/interface.rst`` lists three exceptions), and inputs
+reach a register through a few gates.
 
 The block routes signals on M1 to M7 only. A third of the M7 tracks, in six
 evenly spaced full-height bands, is left free for the SoC's NoC links,

@@ -12,7 +12,12 @@ Every port is sampled or launched on the rising edge of its clock. The
 budget is the external delay at the port, counted from the mean clock
 arrival at the block's registers with a minimum of 0, so an input arrives
 at most the budget after the edge and an output is needed at most the
-budget before the next edge. Every output comes straight from a register.
+budget before the next edge. Every output comes straight from a register,
+with three exceptions: ``ahb_hresp`` is tied to OKAY, ``scan_out`` is
+driven by the last flip-flop of its chain only once the chains are
+stitched, and ``bnd_tvalid`` is its register ANDed with the synchronized
+core reset, which is itself a register output, so that it is low in the
+first cycle of a core reset.
 
 ================== ====== ==== ============== ===== =================
 Port               Width  Dir  Clock          Edge  Budget (ns)
