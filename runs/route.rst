@@ -192,6 +192,28 @@ minutes, and hold repair would have followed from -138 ps on that skew, so
 the run was stopped before it wrote ``4_cts.odb``. The tree has to be
 balanced first.
 
+A second tree was built on run B's placement (``build/flow_b``) with
+``-balance_levels`` added, and timed right after the tree, without repair:
+
+.. code-block:: text
+
+   Clock core_clk
+     715.5 source latency u_traceback.emit_valid/CLK ^
+    -334.5 target latency u_ground.u_emit_stage_gate.u_cell/CLK ^
+      30.0 clock uncertainty
+      -9.4 CRPR
+   --------------
+     401.6 setup skew
+
+Balancing the levels made the register latency longer (715 ps against
+656 ps) and left the clock-gate pins where they were, so it does not help.
+The cause is structural: with 495 clock gates on 23,600 flops, every gate
+sits at the top of its subtree, and each enable path loses that subtree's
+insertion delay. The next run needs the enables of the large gates formed
+a cycle earlier or the large gates split (``u_fit.math_clk`` alone has
+1,908 sinks), and a shorter tree (an own trunk with BUFx12 on M5 to the
+gates). ``-balance_levels`` was not kept in ``flow/rbd/clock.tcl``.
+
 Results
 -------
 
