@@ -68,9 +68,12 @@ Open:
   placement of this netlist takes about 28 minutes.
 - The scan shift simulation ran on a stitched but unplaced database only,
   not on run B.
-- Four mutants survive with a stated reason (`doc/design_review.rst` and
-  the testbench's records), one branch (a clock-gate hold branch reached
-  only with `scan_en`) is not covered.
+- Four of the 30 mutants and five of the 20 control mutants survive, each
+  with the reason given in [runs/bench.rst](runs/bench.rst), and one branch
+  (a hold branch reached only while `scan_en` opens its clock gate) is not
+  covered.
+- Gate-level simulation, equivalence and the clock-domain crossing check
+  need the final netlist and have not been run.
 
 ## Tools
 
