@@ -146,7 +146,12 @@ macro pin edges showed no overflow markers:
    FLOW overflow markers: 0 in the spine, 0 at macro pin edges, 0 elsewhere
 
 Scan stitching after global placement built 16 chains of 1,473 to 1,474
-flops with 4 lockup latches. The floorplan check on run B's placed
+flops with 4 lockup latches. ``scripts/scan_shift_test`` on the netlist
+written from run B's placed database (repair buffers included) shifted a
+random pattern through every chain in Icarus and printed ``16 passed, 0
+failed``. With ``--break-chain 14`` on the same netlist it printed
+``SCANTEST chain 14 broken at u_cdc.config_hold[18]``, 39 errors on that
+chain and ``15 passed, 1 failed``, and exited with 1. The floorplan check on run B's placed
 database passed all 43 items, the slice check found all 8,336 slice
 registers at their assignment, and the Vt check counted 2,634 SLVT cells
 of 163,470 (1.61%).

@@ -36,7 +36,7 @@ Timing before the clock tree uses ideal clocks and estimated parasitics.
 | outline | 1.5:1 at 53% starting utilization | core 302.1 x 200.3 um, die 1.497:1, 53.10% | runs/place.rst, run B |
 | NoC bands | a third of the M7 tracks | 1,596 of 4,788 tracks in six bands | runs/place.rst |
 | SLVT share | at most 28% of cells | 1.61% placed | runs/place.rst, scripts/check_vt.tcl |
-| scan | 16 chains | 16 chains of 1,473 to 1,474 flops | runs/place.rst |
+| scan | 16 chains | 16 chains of 1,473 to 1,474 flops, each shifts a pattern on the placed netlist | runs/place.rst, scripts/scan_shift_test |
 | lane slices | every scorer and DP pipeline register at its place | 8,336 of 8,336 placed, at placement | scripts/check_slices.tcl |
 | static IR drop | 2% per rail | not measured | |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | signoff, function group |
@@ -50,8 +50,9 @@ Closed:
   Python model, and the full RTL at 16 lanes.
 - The testbench: 12 runs pass under `signoff run signoff/rbd.toml --only
   lock,design,bench,coverage,mutants`, with 70 cycles per 1,024-column row.
-- The four-state simulation, the deadline test, and the floorplan, slice
-  and Vt checks on the placed database.
+- The four-state simulation, the deadline test, the scan shift
+  simulation of all 16 chains on the placed netlist, and the floorplan,
+  slice and Vt checks on the placed database.
 - Synthesis with scan flops and clock gates, the floorplan, power grid,
   pins, NoC bands, placement with the lane slices, and scan stitching.
 
@@ -66,8 +67,6 @@ Open:
   DRC, LVS and the whole sign-off run have not been run.
 - CI takes about 80 minutes against the 20-minute aim, because global
   placement of this netlist takes about 28 minutes.
-- The scan shift simulation ran on a stitched but unplaced database only,
-  not on run B.
 - Four of the 30 mutants and five of the 20 control mutants survive, each
   with the reason given in [runs/bench.rst](runs/bench.rst), and one branch
   (a hold branch reached only while `scan_en` opens its clock gate) is not
