@@ -65,8 +65,11 @@ Open:
   clock tree run was stopped at 378 ps of skew, because the tree builder
   leaves the 495 gated branches unbalanced. Routing, GDS, views, IR drop,
   DRC, LVS and the whole sign-off run have not been run.
-- CI takes about 80 minutes against the 20-minute aim, because global
-  placement of this netlist takes about 28 minutes.
+- CI takes 52 minutes against the 20-minute aim, because global
+  placement of this netlist takes about 28 minutes and placement repair
+  about 20. A trial of `.ci/run` on commit 1eccd5b in a fresh clone with
+  an empty HOME passed every step and placed the block again at the same
+  -43.4 ps as run B.
 - Four of the 30 mutants and five of the 20 control mutants survive, each
   with the reason given in [runs/bench.rst](runs/bench.rst), and one branch
   (a hold branch reached only while `scan_en` opens its clock gate) is not
