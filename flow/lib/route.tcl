@@ -77,7 +77,9 @@ if {$step eq "global"} {
   close $input
   set overflow [dict get $figures overflow]
   set setup_wns [dict get $figures setup_wns]
-  if {$overflow > 0 || $setup_wns < -50.0} {
+  # FLOW_ROUTE_SETUP_LIMIT lowers the setup bar for a pass that is routed to be measured, not signed off.
+  set setup_limit [expr {[info exists ::env(FLOW_ROUTE_SETUP_LIMIT)] ? $::env(FLOW_ROUTE_SETUP_LIMIT) : -50.0}]
+  if {$overflow > 0 || $setup_wns < $setup_limit} {
     error [format "FLOW global route left %d overflow markers and %.1f ps of setup: not routing in detail" $overflow $setup_wns]
   }
   read_stage 5_1_global_route

@@ -59,7 +59,13 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW [llength $leaves] leaf buffers drive registers"
 
-# hang each SRAM clock pin on the nearest leaf of its own tree
+# give each SRAM clock pin a buffer of its own, fed from the net above the nearest leaf of its tree
+# Hung straight on a leaf, a macro's pin and its wire overloaded that leaf and clocked the SRAM about
+# 200 ps after the registers that read it (run of the clock stage on run B, u_decision.g_macro[3]);
+# one level up, through a buffer beside the pin, it arrives with the registers.
+set db [ord::get_db]
+set sram_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set index 0
 foreach entry $sram_clocks {
   lassign $entry pin root
   set macro [$pin getInst]
@@ -81,6 +87,46 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "FLOW no leaf buffer of $root for [$macro getName]"
   }
-  $pin connect [lindex $best 1]
-  puts [format "FLOW %s/clk on %s, %.1f um away" [$macro getName] [[lindex $best 0] getName] [expr {$best_distance / 1000.0}]]
+  set parent [[[lindex $best 0] findITerm A] getNet]
+  incr index
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # beside the pin, outside the macro's west edge; legalization moves it onto a row
+  $buffer setLocation [expr {[[$macro getBBox] xMin] - 4000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "FLOW %s/clk on clkbuf_sram_%d from %s, leaf %.1f um away" [$macro getName] $index [$parent getName] [expr {$best_distance / 1000.0}]]
 }
+
+# clock the core reset's last retiming register from the root of the tree
+# It drives every synchronous reset and every clock-gate enable of the core, and its paths span the
+# die. Clocked from a leaf it launched about 0.5 ns after the clock gates' own clock pins, which set
+# the worst setup paths of the first tree (-278 ps at u_ground.u_convert_gate); clocked at the root
+# those paths gained the leaves' insertion delay. Its input comes from the retiming register beside it,
+# whose path only gains setup margin; its scan output gets hold buffers in the scan-shift hold repair.
+proc clock_from_root {register clock_port} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} { error "FLOW register $register not found" }
+  set net [[$block findBTerm $clock_port] getNet]
+  # follow the chain of single buffers after the port to the first net that branches
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {![string match "BUF*" [[[$load getInst] getMaster] getName]]} break
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  set pin [$inst findITerm CLK]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  puts "FLOW $register clocked from [$net getName] (was [$old getName])"
+}
+clock_from_root u_core_reset.reset_sync core_clk
