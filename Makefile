@@ -118,9 +118,25 @@ views: $(FLOW_BUILD)/views/rbd.lef
 eco:
 	$(OPENROAD) -no_init -exit flow/rbd/eco.tcl
 
+# whole rebuild to GDS and views, the sign-off command and the own checks
+# Every step runs even after a failure, and the target fails if any of them failed.
 signoff:
-	@echo "make $@: this stage is not written yet"
-	@exit 1
+	@status=0; \
+	$(MAKE) synth views || status=1; \
+	$(SIGNOFF) run signoff/rbd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rbd || status=1; \
+	$(MAKE) check-routed || status=1; \
+	$(MAKE) test-deadline test-four-state || status=1; \
+	exit $$status
+
+# own checks on the routed database and its netlist
+check-routed: $(FLOW_BUILD)/final.odb
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/1_floorplan.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SLICE_FILE=$(FLOW_BUILD)/slices.tsv \
+	  $(OPENROAD) -no_init -exit scripts/check_slices.tcl
+	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) -no_init -exit scripts/check_vt.tcl
+	scripts/scan_shift_test --netlist $(FLOW_BUILD)/views/rbd.v --chains $(FLOW_BUILD)/scan/chains.tsv \
+	  --work build/checks/scan_routed
 
 # own checks on the placed database
 check-placed: check-floorplan
@@ -131,7 +147,7 @@ check-placed: check-floorplan
 # tests, as CI runs them
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-.PHONY: test test-model test-function test-deadline test-four-state test-flow check-placed
+.PHONY: test test-model test-function test-deadline test-four-state test-flow check-placed check-routed
 
 test: test-model test-function test-deadline test-four-state test-flow
 

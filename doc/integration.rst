@@ -78,9 +78,12 @@ Power
 -----
 
 The block's supply pins are its M9 straps (VDD and VSS). Connect your grid
-to every strap. The static IR-drop limit of the specification (2% per
-rail) is the block's own share, measured with the supply fed on its M9
-straps; drops in the SoC grid come on top. Each of the ten SRAM macros is
+to every strap along its whole length, for example by continuing the
+block's M9 straps in the SoC's own M9 at the same pitch. The block's IR
+analysis assumes exactly that: each rail is fed at the full supply over all
+of its M9 pins, and no point sources are given. The static IR-drop limit of
+the specification (2% per rail) is the block's own share, measured that way,
+and the drop in the SoC grid and its bumps comes on top. Each of the ten SRAM macros is
 counted at 2.5 mW in the block's IR analysis.
 
 Scan

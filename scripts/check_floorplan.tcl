@@ -271,21 +271,64 @@ foreach net {VDD VSS} {
 }
 result [expr {$intruding == 0}] "NoC supply" "$intruding supply shapes or via landings on $noc_layer inside the bands"
 
-# no signal shape above M7
+# routed shapes of a signal net, as {layer xmin xmax} for each segment and via landing
+proc wire_spans {wire} {
+  set spans {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set x [lindex [$decoder getPoint] 0]
+      set layer [[$decoder getLayer] getName]
+      if {$previous ne ""} {
+        lappend spans [list $layer [expr {min($previous, $x)}] [expr {max($previous, $x)}]]
+      }
+      set previous $x
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend spans [list [$layer getName] $previous $previous]
+      }
+    }
+  }
+  return $spans
+}
+
+# no signal wire above M7 and none in the NoC bands
+set m7_half_width [expr {[$m7 getWidth] / 2}]
+set m7_level [$m7 getRoutingLevel]
 set high {}
+set in_bands {}
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} {
-      lappend high [$net getName]
-      break
+  incr routed
+  set above 0
+  set inside 0
+  foreach span [wire_spans $wire] {
+    lassign $span layer_name x1 x2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {[$layer getRoutingLevel] > $m7_level} { set above 1 }
+    if {$layer ne $m7} continue
+    foreach band $bands {
+      if {$x1 - $m7_half_width < [lindex $band 1] && $x2 + $m7_half_width > [lindex $band 0]} {
+        set inside 1
+        break
+      }
     }
   }
+  if {$above} { lappend high [$net getName] }
+  if {$inside} { lappend in_bands [$net getName] }
 }
-result [expr {[llength $high] == 0}] "signal layers" "[llength $high] signal nets with wires above M7"
+result [expr {[llength $high] == 0}] "signal layers" "$routed routed signal nets, [llength $high] with wires above M7 [lrange $high 0 4]"
+result [expr {[llength $in_bands] == 0}] "NoC signals" "[llength $in_bands] signal nets with $noc_layer wires or vias inside the bands [lrange $in_bands 0 4]"
 
 # scan chains, traced from scan_in through scan flops, lockup latches and buffers to scan_out
 proc output_net {inst} {
