@@ -95,8 +95,14 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  # beside the pin, outside the macro's west edge; legalization moves it onto a row
-  $buffer setLocation [expr {[[$macro getBBox] xMin] - 4000}] $pin_y
+  # beside the pin, outside the macro's pin edge; legalization moves it onto a row
+  set macro_box [$macro getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - 4000}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + 4000}]
+  }
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "FLOW %s/clk on clkbuf_sram_%d from %s, leaf %.1f um away" [$macro getName] $index [$parent getName] [expr {$best_distance / 1000.0}]]
 }
