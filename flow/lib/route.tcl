@@ -85,6 +85,11 @@ if {$step eq "global"} {
   read_stage 5_1_global_route
   set_implementation_limits
 
+  # FLOW_ROUTE_THREADS gives the detailed router more threads than the other stages; the run record names the count.
+  if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
+    set_thread_count $::env(FLOW_ROUTE_THREADS)
+  }
+
   # route in detail and check antennas on the wires
   detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   check_antennas -report_file $build_dir/5_2_antenna.rpt
