@@ -2,6 +2,7 @@
   "top": "rbd",
   "files": [
     "rtl/rbd_pkg.sv",
+    "rtl/rbd_math_pkg.sv",
     "rtl/rbd_sync.sv",
     "rtl/rbd_reset_sync.sv",
     "rtl/rbd_clock_gate.sv",

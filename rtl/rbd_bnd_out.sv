@@ -122,7 +122,16 @@ module rbd_bnd_out (
   // assertions
   // ------------------------------------------------------------------
 
+  // Judge only after the first reset, because the state is random until then.
+  bit reset_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // no output FIFO overflow
-  assert property (@(posedge clk) disable iff (reset) !(boundary_valid && count == 6'(ENTRIES) && !load));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(boundary_valid && count == 6'(ENTRIES) && !load));
 
 endmodule

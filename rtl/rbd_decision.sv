@@ -357,6 +357,15 @@ module rbd_decision
   // assertions
   // ------------------------------------------------------------------
 
+  // Judge only after the first reset, because the state is random until then.
+  bit reset_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   logic [3:0]  received_slot;
   logic [3:0]  guard_slot;
   logic [4:0]  match_count;
@@ -391,22 +400,22 @@ module rbd_decision
     assign store_slot = store_address[m][7:4];
 
     // no store queue overflow
-    assert property (@(posedge clk) disable iff (reset) !(queue_push[m] && !queue_pop[m] && queue_full));
+    assert property (@(posedge clk) disable iff (reset || !reset_done) !(queue_push[m] && !queue_pop[m] && queue_full));
 
     // no word of the next row is stored while a walk reads its slot
-    assert property (@(posedge clk) disable iff (reset) !(walk_active && macro_ce[m] && macro_we[m] && store_slot == guard_slot));
+    assert property (@(posedge clk) disable iff (reset || !reset_done) !(walk_active && macro_ce[m] && macro_we[m] && store_slot == guard_slot));
   end
 
   // the next row's first word leaves the line only after the walk
-  assert property (@(posedge clk) disable iff (reset) !(walk_active && leave_valid && !line_visible[DELAY-1]));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(walk_active && leave_valid && !line_visible[DELAY-1]));
 
   // a row minimum follows its row's words and precedes the next row's
-  assert property (@(posedge clk) disable iff (reset) !(rowmin_valid && received_slot != rowmin_slot));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(rowmin_valid && received_slot != rowmin_slot));
 
   // no row minimum while reads are issued, so visibility holds per read
-  assert property (@(posedge clk) disable iff (reset) !(rowmin_valid && read_enable));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(rowmin_valid && read_enable));
 
   // at most one pending word matches a read
-  assert property (@(posedge clk) disable iff (reset) !(walk_active && match_count > 5'd1));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(walk_active && match_count > 5'd1));
 
 endmodule

@@ -1,6 +1,7 @@
 // rbd clothoid fit
 module rbd_fit
   import rbd_pkg::*;
+  import rbd_math_pkg::*;
 (
   input  logic                clk,
   input  logic                reset,
@@ -57,19 +58,6 @@ module rbd_fit
   // s starts at 1.0 in Q20
   localparam logic signed [39:0] S_ONE = 40'sd1048576;
 
-  typedef logic [767:0] seed_table_t;
-
-  // seed table: 2^19 / (129 + 2i), rounded half up
-  function automatic seed_table_t seed_table();
-    seed_table_t table_value;
-    for (int i = 0; i < 64; i++) begin
-      table_value[i * 12 +: 12] = 12'(((1 << 20) + 129 + 2 * i) / (2 * (129 + 2 * i)));
-    end
-    return table_value;
-  endfunction
-
-  localparam seed_table_t SEED = seed_table();
-
   // saturate a wide sum to 32 bits
   function automatic logic [31:0] saturate(input logic signed [39:0] value);
     if (value[39:31] != {9{value[39]}}) begin
@@ -119,74 +107,13 @@ module rbd_fit
     return 40'($signed(value));
   endfunction
 
-  // minus the sign weight 2^(32+2i) of every Booth row
-  localparam logic [63:0] SIGN_CORRECTION = 64'haaaa_aaab_0000_0000;
-
-  // Booth partial products and carry-save tree down to two rows
-  function automatic logic [127:0] product_rows(input logic [31:0] a, input logic [31:0] b,
-                                                input logic [1:0] shift);
-    logic [63:0] rows [18];
-    logic [63:0] level1 [12];
-    logic [63:0] level2 [8];
-    logic [63:0] level3 [6];
-    logic [63:0] level4 [4];
-    logic [63:0] level5 [3];
-    logic [63:0] negative_bits;
-    logic [2:0] digit;
-    logic [32:0] magnitude;
-    logic negative;
-
-    // select multiples of a
-    negative_bits = '0;
-    for (int i = 0; i < 16; i++) begin
-      digit = {b[2 * i + 1], b[2 * i], (i == 0) ? 1'b0 : b[2 * i - 1]};
-      negative = digit[2] & ~(digit[1] & digit[0]);
-      case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[31], a};
-        3'b011, 3'b100: magnitude = {a, 1'b0};
-        default: magnitude = '0;
-      endcase
-      magnitude = magnitude ^ {33{negative}};
-      rows[i] = 64'({~magnitude[32], magnitude[31:0]}) << (2 * i);
-      negative_bits[2 * i] = negative;
-    end
-    rows[16] = negative_bits;
-
-    // rounding constant, with the sign extension of every row folded in
+  // rounding bit of each product shift
+  function automatic logic [63:0] rounding(input logic [1:0] shift);
     case (shift)
-      SHIFT_20: rows[17] = SIGN_CORRECTION | (64'd1 << 19);
-      SHIFT_24: rows[17] = SIGN_CORRECTION | (64'd1 << 23);
-      default: rows[17] = SIGN_CORRECTION | (64'd1 << 29);
+      SHIFT_20: return 64'd1 << 19;
+      SHIFT_24: return 64'd1 << 23;
+      default: return 64'd1 << 29;
     endcase
-
-    // reduce 18 rows to 2
-    for (int i = 0; i < 6; i++) begin
-      level1[2 * i] = rows[3 * i] ^ rows[3 * i + 1] ^ rows[3 * i + 2];
-      level1[2 * i + 1] = ((rows[3 * i] & rows[3 * i + 1]) | (rows[3 * i] & rows[3 * i + 2])
-                           | (rows[3 * i + 1] & rows[3 * i + 2])) << 1;
-    end
-    for (int i = 0; i < 4; i++) begin
-      level2[2 * i] = level1[3 * i] ^ level1[3 * i + 1] ^ level1[3 * i + 2];
-      level2[2 * i + 1] = ((level1[3 * i] & level1[3 * i + 1]) | (level1[3 * i] & level1[3 * i + 2])
-                           | (level1[3 * i + 1] & level1[3 * i + 2])) << 1;
-    end
-    for (int i = 0; i < 2; i++) begin
-      level3[2 * i] = level2[3 * i] ^ level2[3 * i + 1] ^ level2[3 * i + 2];
-      level3[2 * i + 1] = ((level2[3 * i] & level2[3 * i + 1]) | (level2[3 * i] & level2[3 * i + 2])
-                           | (level2[3 * i + 1] & level2[3 * i + 2])) << 1;
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-    for (int i = 0; i < 2; i++) begin
-      level4[2 * i] = level3[3 * i] ^ level3[3 * i + 1] ^ level3[3 * i + 2];
-      level4[2 * i + 1] = ((level3[3 * i] & level3[3 * i + 1]) | (level3[3 * i] & level3[3 * i + 2])
-                           | (level3[3 * i + 1] & level3[3 * i + 2])) << 1;
-    end
-    level5[0] = level4[0] ^ level4[1] ^ level4[2];
-    level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
-    level5[2] = level4[3];
-    return {level5[0] ^ level5[1] ^ level5[2],
-            ((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) << 1};
   endfunction
 
   // final add, shift and saturation
@@ -209,10 +136,7 @@ module rbd_fit
         value = total[61:30];
       end
     endcase
-    if (high != 0 && high != -1) begin
-      value = total[63] ? 32'h80000000 : 32'h7fffffff;
-    end
-    return value;
+    return product_clamp(total[63], high, value);
   endfunction
 
   // ------------------------------------------------------------------
@@ -362,6 +286,10 @@ module rbd_fit
   logic forward_invert;
   logic [127:0] stage_rows [4];
   logic [1:0] stage_shift [4];
+  logic [1:0] own_shift;
+  logic [1:0] shared_shift;
+  logic [1:0] own_stage_shift;
+  logic [1:0] shared_stage_shift;
   logic [31:0] product [4];
 
   logic [31:0] next_a [4];
@@ -509,11 +437,21 @@ module rbd_fit
       for (int k = 0; k < 4; k++) begin
         operand_a[k] <= next_a[k];
         operand_b[k] <= next_b[k];
-        operand_shift[k] <= next_shift[k];
       end
+      own_shift <= next_shift[0];
+      shared_shift <= next_shift[1];
       forward <= next_forward;
       forward_invert <= next_invert;
     end
+  end
+
+  // M1 to M3 always round alike, so they share one shift register per stage
+  assign operand_shift = '{own_shift, shared_shift, shared_shift, shared_shift};
+  assign stage_shift = '{own_stage_shift, shared_stage_shift, shared_stage_shift, shared_stage_shift};
+
+  always_ff @(posedge math_clk) begin
+    own_stage_shift <= own_shift;
+    shared_stage_shift <= shared_shift;
   end
 
   // M0 may take its own result as the second operand
@@ -528,10 +466,18 @@ module rbd_fit
     end
   end
 
+  // Bits 0, 1, 3, 5 and 7 of the carry row are always 0, so they are not registered.
   for (genvar k = 0; k < 4; k++) begin : g_multiplier
+    logic [127:0] rows_next;
+    logic [127:8] rows_upper;
+    logic [2:0]   rows_even;
+
+    assign rows_next = product_rows(operand_a[k], multiplier_b[k], rounding(operand_shift[k]));
+    assign stage_rows[k] = {rows_upper, 1'b0, rows_even[2], 1'b0, rows_even[1], 1'b0, rows_even[0], 2'b00};
+
     always_ff @(posedge math_clk) begin
-      stage_rows[k] <= product_rows(operand_a[k], multiplier_b[k], operand_shift[k]);
-      stage_shift[k] <= operand_shift[k];
+      rows_upper <= rows_next[127:8];
+      rows_even <= {rows_next[6], rows_next[4], rows_next[2]};
       product[k] <= product_finish(stage_rows[k], stage_shift[k]);
     end
   end

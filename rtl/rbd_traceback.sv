@@ -231,10 +231,19 @@ module rbd_traceback (
   // assertions
   // ------------------------------------------------------------------
 
+  // Judge only after the first reset, because the state is random until then.
+  bit reset_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // every traceback ends within its row period
-  assert property (@(posedge clk) disable iff (reset) !(start && (walk_active || emitting)));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(start && (walk_active || emitting)));
 
   // read decisions are in range
-  assert property (@(posedge clk) disable iff (reset) !(walk_active && decision > 3'd4));
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(walk_active && decision > 3'd4));
 
 endmodule

@@ -69,5 +69,6 @@ proof unless it says so:
 
 The tests that catch mutants 0 and 1 depend on the current timing of the
 traceback (a wandering boundary seed, the sink stopped after 25 beats), so
-the mutants check is rerun whenever that timing changes. Gate-level
-simulation has not been run, because no final netlist exists yet.
+the mutants check is rerun whenever that timing changes. Runs from random
+start states, on the RTL and on the synthesized netlist, are recorded in
+``random_start.rst`` with that change's coverage and mutant figures.

@@ -156,11 +156,12 @@ module rbd_tb;
   // ------------------------------------------------------------------
   // clocks
   // ------------------------------------------------------------------
+  // Start with the reset pins high, so that their fall in reset_all is an edge that clears the synchronizers.
   initial begin
     core_clk = 1'b0;
     fabric_clk = 1'b0;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
     scan_mode = 1'b0;
     core_cycle = '0;
     fabric_cycle = '0;
@@ -312,6 +313,7 @@ module rbd_tb;
     core_rst_n = 1'b1;
     fabric_release();
     u_sink.hold_check = 1;
+    u_sink.started = 1;
   endtask
 
   // write the writable set of a map

@@ -129,12 +129,14 @@ module rbd_tb_checks #(
   end
 
   // The fabric reset holds ahb_hreadyout and ahb_irq low from its first reset edge until the fifth edge after the
-  // pin rises. Outside it a read has exactly one wait state.
+  // pin rises. Outside it, and once a reset has acted, a read has exactly one wait state.
   always @(negedge fabric_clk) begin
     bit in_reset;
     in_reset = !scan_mode && fabric_reset_seen && fabric_fall_edges >= RESET_START
                && (!fabric_rst_n || fabric_rise_edges < RESET_END);
-    if (in_reset) begin
+    if (!fabric_reset_seen) begin
+      low_run = 0;
+    end else if (in_reset) begin
       if (ahb_hreadyout !== 1'b0)
         report($sformatf("ahb_hreadyout high %0d edges after fabric_rst_n fell, %0d after it rose", fabric_fall_edges,
                          fabric_rise_edges));

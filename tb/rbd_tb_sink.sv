@@ -18,6 +18,7 @@ module rbd_tb_sink (
   int          limit;
   int          ready_percent;
   int          hold_check;
+  bit          started;
   int          errors;
   int          received;
   logic [63:0] last_cycle;
@@ -31,6 +32,7 @@ module rbd_tb_sink (
     limit = 0;
     ready_percent = 100;
     hold_check = 1;
+    started = 0;
     errors = 0;
     received = 0;
     last_cycle = '0;
@@ -49,39 +51,41 @@ module rbd_tb_sink (
   endtask
 
   // Sample the beat on the falling edge and change the ready 0.1 ns after the rising edge, so that no gated clock
-  // inside the design races the bench.
+  // inside the design races the bench. Take and judge nothing before the first reset has acted.
   always @(negedge clk) begin
+    if (started) begin
 
-    // hold a beat until it is taken
-    if (hold_check != 0 && held && !(bnd_tvalid && bnd_tdata == held_data && bnd_tlast == held_last)) begin
-      $display("ERROR: boundary beat changed or withdrew before it was taken (cycle %0d)", cycle);
-      errors++;
-    end
-    held = bnd_tvalid && !bnd_tready;
-    held_data = bnd_tdata;
-    held_last = bnd_tlast;
-
-    if (bnd_tvalid && bnd_tready) begin
-      received++;
-      last_cycle = cycle;
-      if (next >= limit) begin
-        if (errors < 20)
-          $display("ERROR: unexpected boundary beat %016h (cycle %0d)", bnd_tdata, cycle);
-        errors++;
-      end else if ((({3'b0, bnd_tlast, bnd_tdata} ^ expected[next]) & mask[next] & 68'h1_ffff_ffff_ffff_ffff) != '0) begin
-        if (errors < 20)
-          $display("ERROR: boundary beat %0d is %0h %016h, expected %0h %016h (row %0d column %0d, expected row %0d column %0d)",
-                   next, bnd_tlast, bnd_tdata, expected[next][64], expected[next][63:0],
-                   bnd_tdata[35:26], bnd_tdata[25:16], expected[next][35:26], expected[next][25:16]);
+      // hold a beat until it is taken
+      if (hold_check != 0 && held && !(bnd_tvalid && bnd_tdata == held_data && bnd_tlast == held_last)) begin
+        $display("ERROR: boundary beat changed or withdrew before it was taken (cycle %0d)", cycle);
         errors++;
       end
-      next++;
+      held = bnd_tvalid && !bnd_tready;
+      held_data = bnd_tdata;
+      held_last = bnd_tlast;
+
+      if (bnd_tvalid && bnd_tready) begin
+        received++;
+        last_cycle = cycle;
+        if (next >= limit) begin
+          if (errors < 20)
+            $display("ERROR: unexpected boundary beat %016h (cycle %0d)", bnd_tdata, cycle);
+          errors++;
+        end else if ((({3'b0, bnd_tlast, bnd_tdata} ^ expected[next]) & mask[next] & 68'h1_ffff_ffff_ffff_ffff) != '0) begin
+          if (errors < 20)
+            $display("ERROR: boundary beat %0d is %0h %016h, expected %0h %016h (row %0d column %0d, expected row %0d column %0d)",
+                     next, bnd_tlast, bnd_tdata, expected[next][64], expected[next][63:0],
+                     bnd_tdata[35:26], bnd_tdata[25:16], expected[next][35:26], expected[next][25:16]);
+          errors++;
+        end
+        next++;
+      end
     end
   end
 
   always @(posedge clk) begin
     #0.1;
-    bnd_tready = $urandom_range(99) < ready_percent;
+    bnd_tready = $urandom_range(99) < ready_percent && started;
   end
 
 endmodule
