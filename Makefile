@@ -157,7 +157,7 @@ test-model:
 	@test -z "$$(git status --porcelain tests/cases)" || { git status --short tests/cases; echo "test-model: the cases differ from the model's output"; exit 1; }
 
 test-function:
-	$(SIGNOFF) run signoff/rbd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	$(SIGNOFF) run signoff/rbd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 test-deadline:
 	tests/deadline.sh

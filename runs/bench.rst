@@ -26,10 +26,12 @@ open. It has no exclusion.
 Mutants
 -------
 
-The mutants check caught 26 of 30 over all modules (2 more were proved
-equivalent and replaced) and 15 of 20 in control logic (3 more proved).
-The survivors, with the reason found for each; none of the reasons is a
-proof unless it says so:
+On the RTL of commit 364314b the mutants check caught 27 of 30 over all
+modules (2 more were proved equivalent and replaced, and mutant 3, the
+reset value of ``item_tag``, was set aside by the check's own rule and
+redrawn) and 15 of 20 in control logic (3 more proved). The survivors,
+with the reason found for each; none of the reasons is a proof unless it
+says so:
 
 .. list-table::
    :header-rows: 1
@@ -38,20 +40,16 @@ proof unless it says so:
    * - Mutant
      - Place
      - Why it survives
-   * - 3
-     - ``rbd_ground.sv`` line 675, reset value of ``item_tag``
-     - The tag is read only while ``item_valid`` is high, and that bit is
-       reset, so no port sees the reset value.
    * - 8
      - ``rbd_score.sv`` line 244, bit 19 of ``offset`` in ``offset < 0``
      - A signed compare with 0 reads only the sign bit; the prover did
        not finish in its time.
-   * - 14, 99, 107
+   * - 15, 99, 107
      - clock-gate test pin and stage enables of the scorer
      - Power-saving enables: the stage loads every cycle, and the next
        stage takes its output only with its valid bit.
-   * - 18
-     - ``rbd_ground.sv`` line 602, ``a_column[7]`` inverted
+   * - 19
+     - ``rbd_ground.sv`` line 536, ``a_column[7]`` inverted
      - The hold path feeds the inverted bit back, so it flips on every
        held cycle and the reader samples it after an even number.
    * - 106
@@ -59,7 +57,7 @@ proof unless it says so:
      - Stale words drain into the macros within 20 cycles, and every row
        that a later traceback reads is written again first.
    * - 110
-     - ``rbd_ground.sv`` line 605, ``b_horizon`` stuck at 1 in ``if (pop)``
+     - ``rbd_ground.sv`` line 539, ``b_horizon`` stuck at 1 in ``if (pop)``
      - The value is held only while no row is popped, and then unused.
    * - 112
      - ``rbd_decision.sv`` line 204, reset value of ``queue_valid`` bit 0
