@@ -15,26 +15,44 @@ if {$step eq "global"} {
   set_propagated_clock [all_clocks]
   set_implementation_limits
 
+  # buffer the scan enable
+  # The functional SDC holds scan_en and scan_mode by case analysis, so the repairs so far left scan_en
+  # unbuffered on its 24,094 pins. Without the case analysis the repair sees the net's load and builds a tree.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  detailed_placement
+  check_slices
+  puts "FLOW scan_en drives [llength [[[ord::get_db_block] findNet scan_en] getITerms]] pins after buffering"
+
   # route globally and sort the overflow by zone
-  report_congestion $build_dir/5_1_congestion.rpt
+  # FLOW_GRT_ITERATIONS and FLOW_GRT_REPAIR = 0 shorten a pass that is routed to be measured, not signed off.
+  set iterations [expr {[info exists ::env(FLOW_GRT_ITERATIONS)] ? $::env(FLOW_GRT_ITERATIONS) : 30}]
+  set repair [expr {[info exists ::env(FLOW_GRT_REPAIR)] ? $::env(FLOW_GRT_REPAIR) : 1}]
+  report_congestion $build_dir/5_1_congestion.rpt [list -congestion_iterations $iterations]
   estimate_parasitics -global_routing
   report_stage_timing "at global route"
 
   # repair on global-route parasitics, in function and in scan shift, and reroute the changed nets
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 100
-  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  set_dont_use $delay_cells
-  detailed_placement
-  check_placement -verbose
-  check_slices
-  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_final.rpt
+  if {$repair} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_passes 100
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set_dont_use $delay_cells
+    detailed_placement
+    check_placement -verbose
+    check_slices
+    global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_final.rpt
+  } elseif {[file exists $build_dir/5_1_congestion.rpt]} {
+    file copy -force $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_final.rpt
+  }
 
   # repair antennas on the global routes
   # The kit's technology LEF has no antenna rules, so this normally finds nothing to repair.
@@ -77,9 +95,11 @@ if {$step eq "global"} {
   close $input
   set overflow [dict get $figures overflow]
   set setup_wns [dict get $figures setup_wns]
-  # FLOW_ROUTE_SETUP_LIMIT lowers the setup bar for a pass that is routed to be measured, not signed off.
+  # FLOW_ROUTE_SETUP_LIMIT and FLOW_ROUTE_OVERFLOW_LIMIT lower the bars for a pass that is routed to be measured,
+  # not signed off.
   set setup_limit [expr {[info exists ::env(FLOW_ROUTE_SETUP_LIMIT)] ? $::env(FLOW_ROUTE_SETUP_LIMIT) : -50.0}]
-  if {$overflow > 0 || $setup_wns < $setup_limit} {
+  set overflow_limit [expr {[info exists ::env(FLOW_ROUTE_OVERFLOW_LIMIT)] ? $::env(FLOW_ROUTE_OVERFLOW_LIMIT) : 0}]
+  if {$overflow > $overflow_limit || $setup_wns < $setup_limit} {
     error [format "FLOW global route left %d overflow markers and %.1f ps of setup: not routing in detail" $overflow $setup_wns]
   }
   read_stage 5_1_global_route
@@ -91,7 +111,13 @@ if {$step eq "global"} {
   }
 
   # route in detail and check antennas on the wires
-  detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  # FLOW_DRT_END_ITER stops the router's search and repair earlier, for the same kind of pass.
+  set route_options {}
+  if {[info exists ::env(FLOW_DRT_END_ITER)]} {
+    lappend route_options -droute_end_iter $::env(FLOW_DRT_END_ITER)
+  }
+  detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+    {*}$route_options
   check_antennas -report_file $build_dir/5_2_antenna.rpt
   set markers 0
   if {[file exists $build_dir/5_2_route_drc.rpt]} {
