@@ -22,8 +22,8 @@ synth:
 # stage inputs
 common_inputs := flow/rbd/setup.tcl flow/lib/common.tcl
 floorplan_inputs := $(common_inputs) flow/lib/floorplan.tcl flow/rbd/floorplan.tcl flow/rbd/pdn.tcl $(FLOW_NETLIST)
-global_place_inputs := $(common_inputs) flow/lib/global_place.tcl flow/lib/congestion.tcl $(FLOW_SDC)
-place_inputs := $(common_inputs) flow/lib/place.tcl flow/scan_stitch.tcl build/synth/rbd.sync_flops flow/rbd/slices.tcl flow/lib/report.tcl $(FLOW_SDC)
+global_place_inputs := $(common_inputs) flow/lib/global_place.tcl flow/lib/congestion.tcl flow/rbd/slices.tcl $(FLOW_SDC)
+place_inputs := $(common_inputs) flow/lib/place.tcl flow/scan_stitch.tcl build/synth/rbd.sync_flops flow/lib/report.tcl $(FLOW_SDC)
 cts_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/cts.tcl flow/rbd/clock.tcl $(FLOW_SDC)
 global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/lib/route.tcl $(FLOW_SDC)
 route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl

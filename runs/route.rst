@@ -214,6 +214,132 @@ a cycle earlier or the large gates split (``u_fit.math_clk`` alone has
 1,908 sinks), and a shorter tree (an own trunk with BUFx12 on M5 to the
 gates). ``-balance_levels`` was not kept in ``flow/rbd/clock.tcl``.
 
+Clock tree trials on run B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree was then taken apart on run B's placement with trial runs that
+build the tree and time it without repair (``build/cts_d*``, 4 threads
+each). The worst paths after the first tree showed two causes that a
+better balance alone would not have removed.
+
+The core reset's last retiming register (``u_core_reset.reset_sync``)
+drives every synchronous reset and every clock-gate enable. It sat on a
+leaf of the ungated register tree, which the latency balancer had pushed
+back with a chain of up to twelve BUFx12 delay buffers, and launched at
+603 ps, while the clock pins of the gates it enables arrive at about
+300 ps. Its paths cross the die in about 900 ps:
+
+.. code-block:: text
+
+     0.00  603.09 ^ u_core_reset.reset_sync/CLK (SDFHx1_ASAP7_75t_L)
+    ...
+    17.44 1507.21 ^ u_ground.u_convert_gate.u_cell/ENA (ICGx1_ASAP7_75t_L)
+                  1308.01 ^ u_ground.u_convert_gate.u_cell/CLK
+    -277.75   slack (VIOLATED)
+
+The register is now clocked from the first branching net of the tree
+after the clock port's buffers (``clock_from_root`` in
+``flow/rbd/clock.tcl``), about 80 ps from the port. Its input comes from
+the retiming register beside it, and its scan output gets hold buffers in
+the hold repair.
+
+The SRAM clock pins hung on the nearest register leaf overloaded it, and
+``u_decision.g_macro[3]`` was clocked at 675 ps against 472 ps at the
+registers that read its data, 200 ps lost on the macro's read path. Each
+macro now gets a BUFx12 beside its pin edge, fed from the net above that
+leaf.
+
+=====================================  ==========  ==========  ==========
+trial on run B, after the tree         setup WNS   setup TNS   hold WNS
+=====================================  ==========  ==========  ==========
+first tree (stopped run)               -277.8 ps   -98.9 ns    -145.2 ps
+reset register from the root           -214.7 ps   -86.6 ns    -309.4 ps
+and SRAM buffers                       -176.6 ps   -81.6 ns    -322.7 ps
+and gates over 64 registers cloned     -418.9 ps   -93.9 ns    -277.8 ps
+gates over 48, reset tree rebuilt      -617.9 ps   -276.2 ns   -137.1 ps
+=====================================  ==========  ==========  ==========
+
+Cloning each large clock gate into copies of at most 48 or 64 registers,
+placed at the centre of their groups, put the gate pins lower in the tree
+but fanned the enables out to up to 40 copies. The fit's enable is
+combinational (``dispatch_update``), and its fan-out cost more than the
+clock gained, so cloning was left out. Rebuilding the reset's buffer trees
+by location without repair was worse still and was left out too. The
+hold figures of the second and third rows include the reset register's
+own scan output, which the repair fixes.
+
+One trial ran the whole clock tree stage with the reset change on run B:
+setup repair took 40 minutes and ended at -52.8 ps, with 74 endpoints
+failing, all but a few on the enables of ``u_disp_in``'s context and map
+gates, which follow ``disp_tvalid`` within the cycle.
+
+Run C
+~~~~~
+
+Run C is the full netlist of commit 1917ddf's RTL placed with the current
+constraints and flow, and taken through the clock tree and routing. Its
+placement (flow of commit 57041fd) ended at -21.7 ps on ``core_clk`` and +563.0 ps
+on ``fabric_clk`` with 162,457 cells, 59% utilization and 1.3% SLVT. The
+clock tree stage (``flow/rbd/clock.tcl`` of commit feca247) printed:
+
+.. code-block:: text
+
+   FLOW after the tree setup WNS -180.2 ps TNS -52742.6 ps, hold WNS -419.8 ps TNS -106467.7 ps
+   final | 272 | 2969 | 406 | 21 | 236 | +0.1% | -53.436 | -1531.4 | -1143.6 | 225 | u_disp_in.g_context\[3\].u_gate.u_cell/ENA
+   final |  23 | 12618 | 0 | +2.5% | -113.620 | -11266.146 | u_disp_in.row_gap_q[2]/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   FLOW after repair setup WNS -55.7 ps TNS -2577.0 ps, hold WNS -113.0 ps TNS -11061.9 ps
+   Design area 37402 um^2 62% utilization.
+   FLOW SLVT cells: 3956 of 179287 (2.2%)
+
+Hold repair inserted 12,618 buffers and stopped with 1,184 endpoints
+failing, the worst -113 ps at SS. They are scan inputs of registers on
+the ungated register tree captured from gated neighbours: the ungated
+leaves arrive about 190 ps after the gated ones, because the balancer
+delays the whole ungated tree and its leaves are unevenly loaded
+(``clkbuf_leaf_19_core_clk_regs``, 138 ps). The hold repair in scan shift
+reported only 4 endpoints, because OpenSTA passes no clock edge through a
+clock gate whose test enable is held at 1, so the gated registers were
+untimed there.
+
+The functional SDC holds ``scan_en`` by case analysis, and no repair had
+buffered it: global routing met it as one net of 24,094 pins. The global
+route step now lifts the case analysis for one ``repair_design``, which
+added 1,805 buffers, before it routes.
+
+Global routing of run C was first started with 30 rip-up iterations. Each
+round of two iterations took the double-spacing rule off more clock nets
+(75, 66, 61 and so on, 488 by the time the run was stopped after 38 minutes),
+and a second start with 10 and then 2 iterations a round went the same way
+for another hour, so both were stopped before they wrote a database. The
+congestion was then read from the clock tree database with no rip-up
+iteration, once as built and once with the rule taken off every clock
+net:
+
+.. code-block:: text
+
+   M2             1252001       1164068           92.98%            50 /  1 / 421975
+   M3             1782974       1583943           88.84%             1 / 89 / 567611
+   M5             1460113        681177           46.65%             2 / 26 / 129095
+   M7              744010        283263           38.07%             1 / 16 / 38525
+   Total          7680476       5153451           67.10%            90 / 135 / 1366282
+   FLOW spine 95.9 um wide: worst lane cut crossed by 8532 nets against 5661 vertical tracks on M3, M5 and two thirds of M7
+   FLOW overflow markers: 14111 in the spine, 757 at macro pin edges, 5132 elsewhere
+   FLOW at global route setup WNS -139.3 ps TNS -45375.9 ps, hold WNS -92.4 ps TNS -15076.3 ps
+
+Without the rule the figures hardly moved (14,281 markers in the spine,
+1,354,688 of total overflow), so the rule is not the cause, although
+removing it round by round is what took the router's time; the tree is now
+built without it. The cause is the order of the placement steps. At global
+placement the worst lane cut was crossed by 1,123 nets; the slice script
+then fixed the 8,336 lane registers at their sites in lane order, after
+global placement had put their logic near where the placer had left them,
+and 8,532 nets crossed that cut at global route. The placement stage's
+own comment had noted the long nets into the fixed slice registers. The
+slice registers are now placed and fixed before global placement
+(``flow/lib/global_place.tcl``), so that the placer puts each lane's logic
+beside its registers; run E is the first run so.
+
 Results
 -------
 

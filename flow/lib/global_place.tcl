@@ -7,6 +7,12 @@ read_constraints $sdc_func
 check_constraints
 set_implementation_limits
 
+# place and fix the lane slices
+# They are fixed before global placement, so that the placer puts each lane's logic beside its registers.
+# Fixed after it, on run C, they pulled their logic across the lanes: 8,532 nets crossed the worst lane cut
+# at global route against 1,123 before, and the spine overflowed.
+source flow/rbd/slices.tcl
+
 # place timing-driven at the target density
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 

@@ -11,9 +11,6 @@ set_implementation_limits
 set ::env(SCAN_OUT_DIR) $build_dir/scan
 source flow/scan_stitch.tcl
 
-# place and fix the lane slices
-source flow/rbd/slices.tcl
-
 # repair slew, capacitance and fanout
 # The margins buffer the long nets into and out of the fixed slice registers,
 # whose 280 to 300 ps slews were under the limit but cost each path 120 ps.
