@@ -11,13 +11,16 @@ run that covers it. Rows R11 to R14 are four further cases with their
 fixes.
 
 The testbench runs named below passed under ``signoff run signoff/rbd.toml
---only lock,design,bench,coverage,mutants`` on commit d373d2c, and the
-four-state simulation passed on commit 1917ddf (``runs/own_checks.rst``).
+--only lock,design,bench,coverage`` on commit 364314b (mutants on the same
+commit), and the four-state simulation passed on that commit too
+(``runs/own_checks.rst``). Rows R18 to R20 are faults that the runs of the
+full netlist showed.
 The RTL assertions named below are evaluated in every testbench run. The
 trial synthesis of ``u_fit`` and the placed timing are recorded in
 ``runs/synthesis.rst`` and ``runs/place.rst``. Gate-level simulation and
-the sign-off clock-domain crossing check have not been run, because the
-block is not routed yet.
+the sign-off clock-domain crossing check ran on placed netlists only
+(``runs/random_start.rst``, ``runs/route.rst``), because the block is not
+routed yet.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +213,31 @@ block is not routed yet.
        ``ahb_hreadyout`` is low while the fabric reset is in effect, and
        the minimum fabric reset is 4 cycles.
      - resets and requests
+   * - R18
+     - Every testbench run failed from random start states, on the RTL and
+       on the netlist: the reset pins were low from time 0, assertions were
+       judged before the first reset, and the sink took a beat that the
+       output FIFO showed before reset had acted (found by gate-level
+       simulation under the sign-off command).
+     - blocks gatesim
+     - The bench drops both pins from high, the sink starts after the first
+       reset, and the assertions wait for it.
+     - every run, from seeds 1 to 3 and all ones (``runs/random_start.rst``)
+   * - R19
+     - The core reset's last retiming register, on a delayed leaf of the
+       ungated tree, launched 0.5 ns after the clock pins of the gates it
+       enables, and the SRAM clock pins overloaded their leaves (clock tree
+       of the full netlist).
+     - misses timing
+     - The register is clocked from the root of the tree, and each SRAM
+       clock pin has its own buffer fed from above the leaf.
+     - clock tree trials and run C (``runs/route.rst``)
+   * - R20
+     - Lane registers fixed at their sites after global placement pulled
+       their logic across the lanes, and the spine overflowed in global
+       routing (8,532 nets across the worst lane cut against 1,123); the
+       scan enable reached routing unbuffered on 24,094 pins.
+     - blocks routing
+     - The slices are fixed before global placement, and the global route
+       step buffers ``scan_en`` with its case analysis lifted.
+     - run C global route; run E (``runs/route.rst``)

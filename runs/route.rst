@@ -343,29 +343,35 @@ beside its registers; run E is the first run so.
 Results
 -------
 
-=====================  =========  ==========  =========  ========  =====  ===========  =========
-stage                  WNS (ps)   TNS (ns)    hold (ps)  overflow  DRC    area (um2)   runtime
-=====================  =========  ==========  =========  ========  =====  ===========  =========
-stand-in, clock tree   +73.7      0.0         -0.4       not run   --     20,334       6 min
-full, placement        -1.8       -0.010      not timed  0 [#]_    --     34,908       42 min
-full, after the tree   -324.9     -66.4       -137.9     --        --     --           8 min
-=====================  =========  ==========  =========  ========  =====  ===========  =========
+=========================  =========  ==========  =========  ===========  =====  ===========  =========
+stage                      WNS (ps)   TNS (ns)    hold (ps)  overflow     DRC    area (um2)   runtime
+=========================  =========  ==========  =========  ===========  =====  ===========  =========
+stand-in, clock tree       +73.7      0.0         -0.4       not run      --     20,334       6 min
+A, placement               -1.8       -0.010      not timed  0 [#]_       --     34,908       42 min
+A, after the tree          -324.9     -66.4       -137.9     --           --     --           8 min
+C, placement               -21.7      --          not timed  0 [#]_       --     35,572       47 min
+C, clock tree, repaired    -55.7      -2.6        -113.0     --           --     37,402       28 min
+C, global route, no        -139.3     -45.4       -92.4      1,366,282    --     --           9 min
+rip-up iteration [#]_
+=========================  =========  ==========  =========  ===========  =====  ===========  =========
 
 .. [#] At global placement, before buffering, with the reset and scan enable nets left out.
+.. [#] The same, on run C's global placement; the lane registers were fixed after it.
+.. [#] Read on a copy of ``4_cts.odb`` after the scan enable's buffering, without repair.
 
 Not done or not checked
 -----------------------
 
-- The clock tree stage of the full netlist was stopped in setup repair,
-  and the routing, finishing and views stages have not run on it. There
-  is no ``final.odb`` or ``final.gds`` yet, and no figure above comes from
-  its wires.
-- The gating checks of the large clock gates and the balance of gated
-  against free branches are not solved (see above).
-- Detailed routing has not run on any database, so the detailed step of
-  ``flow/lib/route.tcl``, its antenna check and the DRC count are untested.
-- The scan shift hold repair was added after the stand-in runs and has not
-  been run.
+- No database of the full netlist has been routed in detail, so there is
+  no ``final.odb`` or ``final.gds``, and no figure above comes from wires.
+  The detailed step of ``flow/lib/route.tcl``, its antenna check, the DRC
+  count, the finishing stage and the views are untested on it.
+- Run C's clock tree misses setup by 55.7 ps on the enables of
+  ``u_disp_in``'s context and map gates and hold by 113.0 ps at SS between
+  gated and ungated branches (see above). Neither is solved.
+- The hold repair in scan shift does not see the gated registers
+  (OpenSTA's clock gates with a test enable at 1), so scan shift hold is
+  judged only by the sign-off command.
 - ``flow/rbd/eco.tcl`` (``make eco``) is a timing ECO on the final database
   that writes ``7_eco.odb``. It has not been run, and its DRT-1231 retry
   depends on the net names that the router's message gives.

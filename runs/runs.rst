@@ -5,8 +5,8 @@ One row per run that decided something. Timing is at SS in func mode with
 ideal clocks before the clock tree, estimated parasitics after placement,
 5% derates and the specification's uncertainty. Area is the standard-cell
 area at synthesis and the design area with the macros after placement.
-Each run has its record beside this table. No run has reached routing, so
-the DRC column is empty.
+Each run has its record beside this table. No run has reached detailed
+routing, so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,30 @@ the DRC column is empty.
      - not run
      - 35,653 with macros (59%)
 
+   * - placement C, RTL 1917ddf, flow 57041fd (route.rst)
+     - placement
+     - 162,457
+     - -21.7
+     - not recorded
+     - not timed
+     - 0 at global placement
+     - not run
+     - 35,572 with macros (59%)
+   * - clock tree C, clock.tcl feca247 (route.rst)
+     - clock tree, repaired
+     - 179,287
+     - -55.7
+     - -2,577
+     - -113.0 ps (SS, scan inputs)
+     - n/a
+     - not run
+     - 37,402 with macros (62%)
+   * - global route C, no rip-up iteration (route.rst)
+     - global route, read only
+     - 181,092 (179,287 and 1,805 scan enable buffers)
+     - -139.3
+     - -45,376
+     - -92.4 ps
+     - 1,366,282 (14,111 markers in the spine)
+     - not run
+     - not recorded

@@ -19,63 +19,88 @@ spine.
 
 ## Status
 
-The block is **not signed off**: it is placed, but has no clock tree or
-routing yet, so no whole `signoff` run exists. Figures come from the RTL
-of commit 1917ddf and the flow of commit 6c96cc0 (run B in
-[runs/place.rst](runs/place.rst)), and from the testbench at commit d373d2c.
-Timing before the clock tree uses ideal clocks and estimated parasitics.
+The block is **not signed off**. Run C of the full netlist is placed and
+has its clock trees, and was globally routed with overflow; it has not
+been routed in detail, so no GDS exists and no whole `signoff` run has
+been made. Figures come from the RTL of commit 1917ddf placed with the
+flow of commit 57041fd and the clock tree of commit feca247 (run C in
+[runs/route.rst](runs/route.rst)), and from the testbench and RTL of
+commit 364314b. Timing before routing uses estimated parasitics.
+
+**RTL freeze** is declared at commit 364314b. From then on coverage runs
+in CI, and an RTL change needs a reason from a report, a review or a
+failing test. The frozen RTL differs from run C's RTL by the shared
+multiplier package, by carry-row bits and shift registers that synthesis
+had already removed, and by the assertion guards of the testbench's random
+starts ([runs/random_start.rst](runs/random_start.rst)); it synthesizes to
+138,917 cells.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -43.4 ps WNS, -11.4 ns TNS, placed, ideal clocks | runs/place.rst, run B |
-| fabric clock, setup | 500 MHz, 60 ps uncertainty | +596.8 ps, placed | runs/place.rst, run B |
-| hold at FF | 8 ps uncertainty | not timed (no clock tree); the first tree run read -137.9 ps | runs/route.rst |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -21.7 ps placed; -55.7 ps WNS, -2.6 ns TNS after the clock tree and repair | runs/route.rst, run C |
+| fabric clock, setup | 500 MHz, 60 ps uncertainty | +563.0 ps placed | runs/route.rst, run C |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | -113.0 ps WNS, -11.1 ns TNS after repair (scan inputs at SS) | runs/route.rst, run C |
+| routing | no overflow, then detailed route clean | overflow at global route in the lanes; detailed route not run | runs/route.rst, run C |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | bench, test=workload and widths |
 | deadline | four 768-row maps in 300,000 cycles | 215,090 cycles | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 138,969 at synthesis, 163,470 placed | runs/synthesis.rst, runs/place.rst |
+| size | about 50,000 placed instances, ceiling 100,000 | 138,917 at synthesis (frozen RTL); 162,457 placed, 179,287 after the clock tree (run C) | runs/synthesis.rst, runs/route.rst |
 | outline | 1.5:1 at 53% starting utilization | core 302.1 x 200.3 um, die 1.497:1, 53.10% | runs/place.rst, run B |
 | NoC bands | a third of the M7 tracks | 1,596 of 4,788 tracks in six bands | runs/place.rst |
-| SLVT share | at most 28% of cells | 1.61% placed | runs/place.rst, scripts/check_vt.tcl |
-| scan | 16 chains | 16 chains of 1,473 to 1,474 flops, each shifts a pattern on the placed netlist | runs/place.rst, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,336 of 8,336 placed, at placement | scripts/check_slices.tcl |
+| SLVT share | at most 28% of cells | 2.2% after the clock tree | runs/route.rst, run C |
+| scan | 16 chains | 16 chains of 1,473 to 1,474 flops, each shifts a pattern on the placed netlist of run B | runs/place.rst, scripts/scan_shift_test |
+| lane slices | every scorer and DP pipeline register at its place | 8,336 of 8,336 fixed at their sites after the clock tree | flow/lib/closure.tcl check_slices |
 | static IR drop | 2% per rail | not measured | |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | signoff, function group |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | signoff, function group |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | signoff, function group |
+| gate-level simulation | every run from random and all-ones starts | 48 of 48 on the netlist of the frozen RTL, 60 of 60 on run C's netlist with the current bench | runs/random_start.rst |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface and integration notes (`doc/`), a bit-exact
-  Python model, and the full RTL at 16 lanes.
+  Python model, and the full RTL at 16 lanes, frozen at commit 364314b.
 - The testbench: 12 runs pass under `signoff run signoff/rbd.toml --only
-  lock,design,bench,coverage,mutants`, with 70 cycles per 1,024-column row.
+  lock,design,bench,coverage,mutants`, from zero, random and all-ones
+  starts, with 70 cycles per 1,024-column row.
 - The four-state simulation, the deadline test, the scan shift
   simulation of all 16 chains on the placed netlist, and the floorplan,
-  slice and Vt checks on the placed database.
+  slice and Vt checks on the placed database. The floorplan check also
+  judges routed wires above M7 and in the NoC bands, seen to fail on
+  `tests/cases/bad_routing.tcl`.
 - Synthesis with scan flops and clock gates, the floorplan, power grid,
-  pins, NoC bands, placement with the lane slices, and scan stitching.
+  pins, NoC bands, placement with the lane slices, scan stitching, and the
+  clock trees with the SRAM clock pins on the register tree.
+- On run B's placed netlist, `signoff` passes structure, crossings, size
+  and equivalence with the entries in `signoff/rbd.toml`.
 
 Open:
 
-- Size: the design is 2.8 times the planned 50,000 instances at synthesis
-  and places 163,470 instances, above the 100,000 ceiling noted in the
-  limits. The fit and ground conversion alone take about 53,000 cells.
-- Placed setup misses by 43.4 ps before the clock tree, and the first
-  clock tree run was stopped at 378 ps of skew, because the tree builder
-  leaves the 495 gated branches unbalanced. Routing, GDS, views, IR drop,
-  DRC, LVS and the whole sign-off run have not been run.
-- CI takes 52 minutes against the 20-minute aim, because global
-  placement of this netlist takes about 28 minutes and placement repair
-  about 20. A trial of `.ci/run` on commit 1eccd5b in a fresh clone with
-  an empty HOME passed every step and placed the block again at the same
-  -43.4 ps as run B.
+- No routed database. Global routing of run C overflowed in the lane
+  spine (14,111 overflow markers there, M2 and M3 at 93% and 89% usage),
+  because the lane registers were fixed at their sites after global
+  placement had put their logic elsewhere: 8,532 nets crossed the worst
+  lane cut against 1,123 at global placement. The flow now fixes them
+  before global placement (run E, in progress when this was written).
+  Detailed routing, antenna repair, fill, GDS, the hand-off views, IR drop,
+  power, DRC, LVS, the whole sign-off run in both modes and the own checks
+  on the routed database have not run. `make signoff` is written but has
+  not been run from a clean checkout.
+- Timing after the clock tree misses by 55.7 ps (setup, mostly the enables
+  of `u_disp_in`'s context and map gates, which follow `disp_tvalid` in
+  the cycle) and 113.0 ps (hold at SS on scan inputs, between gated and
+  ungated branches of `core_clk` about 190 ps apart).
+- Size: 2.8 times the planned 50,000 instances at synthesis, 179,287
+  instances after the clock tree, above the 100,000 ceiling of the limits.
+- CI takes about 52 minutes against the 20-minute aim (trial of
+  `.ci/run` on commit 1eccd5b), and coverage now adds about two minutes.
 - Four of the 30 mutants and five of the 20 control mutants survive, each
   with the reason given in [runs/bench.rst](runs/bench.rst), and one branch
   (a hold branch reached only while `scan_en` opens its clock gate) is not
   covered.
-- Gate-level simulation, equivalence and the clock-domain crossing check
-  need the final netlist and have not been run.
+- The `rtl` check on run B's placed netlist failed from random starts
+  before the bench and RTL changes of commit 364314b; it has not been run
+  again.
 
 ## Tools
 
@@ -92,7 +117,7 @@ make test
 ```
 
 It runs the model's tests, checks that the committed cases match the
-model, runs `signoff run signoff/rbd.toml --only lock,design,bench,mutants`,
+model, runs `signoff run signoff/rbd.toml --only lock,design,bench,coverage,mutants`,
 the deadline test and the four-state simulation, then synthesizes and
 places the block, runs the floorplan, slice and Vt checks on the placed
 database, and `signoff run --early` on it. `.ci/run` installs what it needs
@@ -106,7 +131,10 @@ and runs this command.
 | `make floorplan`, `make place` | `build/flow/1_floorplan.odb` to `3_place.odb` |
 | `make check-placed` | floorplan, slice and Vt checks |
 | `make picture` | `runs/place.png` |
-| `make cts`, `global-route`, `route`, `finish`, `views` | later stages, written but not yet run to the end |
+| `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
+| `make route`, `finish`, `views` | detailed route, `final.odb` and `final.gds`, hand-off views (not yet run on the full netlist) |
+| `make check-routed` | floorplan, slice, Vt and scan shift checks on the routed database |
+| `make signoff` | the whole rebuild, the sign-off command and the own checks |
 
 Each stage reruns only when the content of its inputs changes.
 
