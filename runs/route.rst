@@ -340,6 +340,75 @@ slice registers are now placed and fixed before global placement
 (``flow/lib/global_place.tcl``), so that the placer puts each lane's logic
 beside its registers; run E is the first run so.
 
+Runs D and E, frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run D is the frozen RTL (commit 364314b, 138,917 cells at synthesis) with
+the same placement order as run C and the clock tree without the spacing
+rule. It placed at -20.4 ps with 162,985 cells, and after the clock tree
+and repair it read -34.9 ps of setup and -96.8 ps of hold (13,434 hold
+buffers). Its global route with 5 rip-up iterations confirmed run C's
+congestion:
+
+.. code-block:: text
+
+   Total          7698799       5930881           77.04%            64 / 59 / 1381001
+   FLOW spine 95.9 um wide: worst lane cut crossed by 8989 nets against 5661 vertical tracks on M3, M5 and two thirds of M7
+   FLOW overflow markers: 9934 in the spine, 803 at macro pin edges, 9263 elsewhere
+
+Run E is the frozen RTL with the lane registers fixed before global
+placement (flow of commit 7f3ad0a). Its floorplan printed:
+
+.. code-block:: text
+
+   FLOW netlist: 138917 instances, cells 19999.8 um2, macros 12145.6 um2
+   FLOW outline: die 306.432 x 204.660 um, core 302.076 x 200.340 um, aspect 1.4973, utilization 53.12%
+
+ Global placement read 2,181 nets across
+the worst lane cut and one overflow marker, and placement repair, which
+had added 24,349 buffers in run C, added 227:
+
+.. code-block:: text
+
+   FLOW spine 95.9 um wide: worst lane cut crossed by 2181 nets against 5661 vertical tracks on M3, M5 and two thirds of M7
+   FLOW overflow markers: 1 in the spine, 0 at macro pin edges, 0 elsewhere
+   [INFO RSZ-0038] Inserted 227 buffers in 94 nets.
+   final | 2 | 85 | 4 | 1 | 3 | +0.0% | 0.052 | -800.0 | 0.0 | 0 | u_decision.queue_match\[1\]\[2\]/D
+   FLOW worst setup slack to core_clk registers: 1.3 ps
+   FLOW worst setup slack to fabric_clk registers: 522.3 ps
+   Design area 32705 um^2 54% utilization.
+
+The congestion of run E's placement was read the same way as run C's,
+from a copy of ``3_place.odb`` with the scan enable buffered and no rip-up
+iteration:
+
+.. code-block:: text
+
+   M2             1253788        487976           38.92%             4 /  0 / 565
+   M3             1789250        848271           47.41%             0 / 26 / 3317
+   M5             1464801        294095           20.08%             0 / 25 / 3142
+   M7              746156         43866            5.88%             0 / 13 / 1211
+   Total          7698561       2487012           32.30%            15 / 66 / 9604
+   FLOW spine 95.9 um wide: worst lane cut crossed by 2281 nets against 5661 vertical tracks on M3, M5 and two thirds of M7
+   FLOW overflow markers: 289 in the spine, 254 at macro pin edges, 1311 elsewhere
+   FLOW at global route setup WNS -41.5 ps TNS -6171.3 ps, hold WNS -12.1 ps TNS -2390.8 ps
+
+The total overflow fell from 1,366,282 to 9,604 before any rip-up
+iteration, and the wire demand from 5.15 to 2.49 million. Run E has no
+clock tree yet; its tree and routing are the next runs.
+
+Run D's global step also showed a fault of the flow: with no overflow
+repair asked for, ``repair_antennas`` ran on a kit without a diode cell
+and left no global routes for the parasitics estimate after it
+(``EST-0005``). The step now skips the antenna repair where the kit has no
+diode cell. Run D's setup at global route, on the detoured routes of the
+congested spine, read -1,195.2 ps.
+
+Run E meets setup at placement with 141,513 cells, 21,472 fewer than
+run D, at 54% utilization against 59%, and 65 SLVT cells. Its placement
+stage took 5 minutes against 23 for run D. Runtimes in the table run from
+one stage database to the next.
+
 Results
 -------
 
@@ -349,15 +418,24 @@ stage                      WNS (ps)   TNS (ns)    hold (ps)  overflow     DRC   
 stand-in, clock tree       +73.7      0.0         -0.4       not run      --     20,334       6 min
 A, placement               -1.8       -0.010      not timed  0 [#]_       --     34,908       42 min
 A, after the tree          -324.9     -66.4       -137.9     --           --     --           8 min
-C, placement               -21.7      --          not timed  0 [#]_       --     35,572       47 min
+C, placement               -21.7      --          not timed  0 [#]_       --     35,572       48 min
 C, clock tree, repaired    -55.7      -2.6        -113.0     --           --     37,402       28 min
 C, global route, no        -139.3     -45.4       -92.4      1,366,282    --     --           9 min
+rip-up iteration [#]_
+D, placement               -20.4      --          not timed  --           --     35,557       50 min
+D, clock tree, repaired    -34.9      -1.5        -96.8      --           --     37,444       35 min
+D, global route, 5         --         --          --         1,381,001    --     --           15 min
+iterations
+E, placement               +1.3       0.0         not timed  1 [#]_       --     32,705       30 min
+E, global route, no        -41.5      -6.2        -12.1      9,604        --     --           3 min
 rip-up iteration [#]_
 =========================  =========  ==========  =========  ===========  =====  ===========  =========
 
 .. [#] At global placement, before buffering, with the reset and scan enable nets left out.
 .. [#] The same, on run C's global placement; the lane registers were fixed after it.
 .. [#] Read on a copy of ``4_cts.odb`` after the scan enable's buffering, without repair.
+.. [#] At global placement, with the lane registers already fixed.
+.. [#] Read on a copy of ``3_place.odb`` after the scan enable's buffering, ideal clocks.
 
 Not done or not checked
 -----------------------

@@ -103,3 +103,30 @@ routing, so the DRC column is empty.
      - 1,366,282 (14,111 markers in the spine)
      - not run
      - not recorded
+   * - placement D, frozen RTL 364314b (route.rst)
+     - placement
+     - 162,985
+     - -20.4
+     - not recorded
+     - not timed
+     - not read
+     - not run
+     - 35,557 with macros (59%)
+   * - clock tree D (route.rst)
+     - clock tree, repaired
+     - 180,770
+     - -34.9
+     - -1,497
+     - -96.8 ps
+     - 1,381,001 at global route, 5 iterations
+     - not run
+     - 37,444 with macros (62%)
+   * - placement E, frozen RTL, slices before global placement, flow 7f3ad0a (route.rst)
+     - placement
+     - 141,513
+     - +1.3
+     - 0
+     - -12.1 ps at global route read
+     - 9,604 at global route, no iteration
+     - not run
+     - 32,705 with macros (54%)

@@ -54,9 +54,20 @@ if {$step eq "global"} {
     file copy -force $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_final.rpt
   }
 
-  # repair antennas on the global routes
-  # The kit's technology LEF has no antenna rules, so this normally finds nothing to repair.
-  repair_antennas -iterations 5
+  # repair antennas on the global routes, where the kit has a diode cell
+  # ASAP7 has neither antenna rules nor a diode cell, and repair_antennas without one left no global routes
+  # for the parasitics estimate after it (EST-0005 on run D).
+  set diodes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_ANTENNACELL"} { lappend diodes $master }
+    }
+  }
+  if {[llength $diodes] > 0} {
+    repair_antennas -iterations 5
+  } else {
+    puts "FLOW no diode cell in the kit: antenna repair skipped"
+  }
 
   # count the overflow left after the repairs
   set overflow 0

@@ -19,13 +19,15 @@ spine.
 
 ## Status
 
-The block is **not signed off**. Run C of the full netlist is placed and
-has its clock trees, and was globally routed with overflow; it has not
-been routed in detail, so no GDS exists and no whole `signoff` run has
-been made. Figures come from the RTL of commit 1917ddf placed with the
-flow of commit 57041fd and the clock tree of commit feca247 (run C in
-[runs/route.rst](runs/route.rst)), and from the testbench and RTL of
-commit 364314b. Timing before routing uses estimated parasitics.
+The block is **not signed off**. Run C of the full netlist has its clock
+trees and overflowed in global routing; run E, the frozen RTL with the
+lane registers fixed before global placement, is placed. Nothing has been
+routed in detail, so no GDS exists and no whole `signoff` run has been
+made. Figures come from run C (RTL of commit 1917ddf, placement flow of
+commit 57041fd, clock tree of commit feca247) and run E (RTL of commit
+364314b, flow of commit 7f3ad0a), both in [runs/route.rst](runs/route.rst),
+and from the testbench and RTL of commit 364314b. Timing before routing
+uses estimated parasitics.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -37,16 +39,16 @@ starts ([runs/random_start.rst](runs/random_start.rst)); it synthesizes to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -21.7 ps placed; -55.7 ps WNS, -2.6 ns TNS after the clock tree and repair | runs/route.rst, run C |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | +1.3 ps placed (run E); -55.7 ps WNS, -2.6 ns TNS after the clock tree and repair (run C) | runs/route.rst |
 | fabric clock, setup | 500 MHz, 60 ps uncertainty | +563.0 ps placed | runs/route.rst, run C |
 | hold | 8 ps uncertainty, SRAM inputs 50 ps | -113.0 ps WNS, -11.1 ns TNS after repair (scan inputs at SS) | runs/route.rst, run C |
-| routing | no overflow, then detailed route clean | overflow at global route in the lanes; detailed route not run | runs/route.rst, run C |
+| routing | no overflow, then detailed route clean | 1,366,282 overflow at global route (run C); 9,604 before rip-up on run E's placement; detailed route not run | runs/route.rst |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | bench, test=workload and widths |
 | deadline | four 768-row maps in 300,000 cycles | 215,090 cycles | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 138,917 at synthesis (frozen RTL); 162,457 placed, 179,287 after the clock tree (run C) | runs/synthesis.rst, runs/route.rst |
-| outline | 1.5:1 at 53% starting utilization | core 302.1 x 200.3 um, die 1.497:1, 53.10% | runs/place.rst, run B |
+| size | about 50,000 placed instances, ceiling 100,000 | 138,917 at synthesis (frozen RTL); 141,513 placed (run E); 179,287 after the clock tree (run C) | runs/synthesis.rst, runs/route.rst |
+| outline | 1.5:1 at 53% starting utilization | die 306.432 x 204.660 um, core 302.076 x 200.340 um (1.497:1), 53.12% with 19,999.8 um2 of cells and 12,145.6 um2 of macros (frozen RTL) | runs/route.rst, run E floorplan |
 | NoC bands | a third of the M7 tracks | 1,596 of 4,788 tracks in six bands | runs/place.rst |
-| SLVT share | at most 28% of cells | 2.2% after the clock tree | runs/route.rst, run C |
+| SLVT share | at most 28% of cells | 2.2% after the clock tree (run C), 65 cells placed (run E) | runs/route.rst |
 | scan | 16 chains | 16 chains of 1,473 to 1,474 flops, each shifts a pattern on the placed netlist of run B | runs/place.rst, scripts/scan_shift_test |
 | lane slices | every scorer and DP pipeline register at its place | 8,336 of 8,336 fixed at their sites after the clock tree | flow/lib/closure.tcl check_slices |
 | static IR drop | 2% per rail | not measured | |
@@ -76,16 +78,19 @@ Closed:
 
 Open:
 
-- No routed database. Global routing of run C overflowed in the lane
-  spine (14,111 overflow markers there, M2 and M3 at 93% and 89% usage),
-  because the lane registers were fixed at their sites after global
-  placement had put their logic elsewhere: 8,532 nets crossed the worst
-  lane cut against 1,123 at global placement. The flow now fixes them
-  before global placement (run E, in progress when this was written).
-  Detailed routing, antenna repair, fill, GDS, the hand-off views, IR drop,
-  power, DRC, LVS, the whole sign-off run in both modes and the own checks
-  on the routed database have not run. `make signoff` is written but has
-  not been run from a clean checkout.
+- No routed database. Global routing of runs C and D overflowed in the
+  lane spine (1.37 million of total overflow, M2 and M3 at 93% and 89%
+  usage), because the lane registers were fixed at their sites after
+  global placement had put their logic elsewhere: 8,532 nets crossed the
+  worst lane cut against 1,123 at global placement. The flow now fixes
+  them before global placement. Run E, the frozen RTL placed that way,
+  meets setup at placement (+1.3 ps) with 141,513 cells at 54%
+  utilization, and its placement reads 9,604 of total overflow at global
+  route before any rip-up iteration; it has no clock tree yet.
+  Detailed routing, fill, GDS, the hand-off views, IR drop, power, DRC,
+  LVS, the whole sign-off run in both modes and the own checks on the
+  routed database have not run. `make signoff` is written but has not
+  been run from a clean checkout.
 - Timing after the clock tree misses by 55.7 ps (setup, mostly the enables
   of `u_disp_in`'s context and map gates, which follow `disp_tvalid` in
   the cycle) and 113.0 ps (hold at SS on scan inputs, between gated and
