@@ -177,12 +177,35 @@ Without the define, the same copy passes. The options ``--replace`` and
 ``--define`` exist for these fault and diagnosis runs only, and every
 replacement is printed.
 
+Routed wires in the floorplan check
+-----------------------------------
+
+``scripts/check_floorplan.tcl`` has two items for a routed database:
+"signal layers" (no signal wire or via above M7) and "NoC signals" (no
+signal wire or via landing on M7 inside a NoC band). Both decode each
+net's wire with OpenROAD's wire decoder, since this OpenROAD has no
+method that lists a wire's shapes. ``tests/cases/bad_routing.tcl`` writes
+a copy of a placed database with an M7 wire of ``scan_en`` in the first
+band and an M8 wire of ``scan_mode``. On such a copy of run B's placement
+(``BAD_SOURCE_DB=build/flow_b/3_place.odb``) the check printed:
+
+.. code-block:: text
+
+   MISS signal layers: 2 routed signal nets, 1 with wires above M7 scan_mode
+   MISS NoC signals: 1 signal nets with M7 wires or vias inside the bands scan_en
+   check_floorplan: 41 passed, 3 failed
+
+The third miss was the slice item, because that copy had no
+``slices.tsv`` beside it. On the placed database without the two wires both
+items pass, with no routed net. Neither item has run on a routed database
+of the full netlist, because none exists yet.
+
 Open items
 ----------
 
-- The slice and Vt checks have not yet run on a placed or routed
-  database of the full netlist. Its placement was stopped in global
-  placement before ``3_place.odb`` was written.
+- The slice, Vt, floorplan and scan shift checks have run on placed
+  databases of the full netlist (runs B to E) but not on a routed one,
+  because none exists yet (``make check-routed``).
 - RTL simulation is optimistic about X: an ``if`` on an unknown condition
   takes its ``else`` branch. A reset that is unknown in the first cycles
   can therefore look cleaner here than in a netlist. The gate-level runs
