@@ -196,8 +196,8 @@ band and an M8 wire of ``scan_mode``. On such a copy of run B's placement
    check_floorplan: 41 passed, 3 failed
 
 The third miss was the slice item, because that copy had no
-``slices.tsv`` beside it. On the placed database without the two wires both
-items pass, with no routed net. Neither item has run on a routed database
+``slices.tsv`` beside it. On run E's placed database (``build/flow_e/3_place.odb``) the check
+passed all 44 items, these two with no routed net. Neither item has run on a routed database
 of the full netlist, because none exists yet.
 
 Open items
