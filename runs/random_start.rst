@@ -87,23 +87,27 @@ copy of ``rbd_bnd_out.sv``. All 48 runs from random and all-ones starts
 then failed, for example with ``bnd_tvalid high 10 edges after core_rst_n
 fell, 5 after it rose, before a new map entered``.
 
-``signoff run signoff/rbd.toml --only lock,design,bench,coverage,mutants
--j 4`` then gave:
+These runs were made on the RTL with the changes above alone, before the
+shared multiplier package (``rtl/rbd_math_pkg.sv``) was merged in. On the
+merged RTL of commit 364314b, ``signoff run signoff/rbd.toml --only
+lock,design,bench,coverage`` and then ``--only mutants`` gave:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 11 s
-   PASS  bench        16 of 16 items passed, 100 s
-   PASS  coverage     3 of 3 items passed, 104 s
-   PASS  mutants      2 of 2 items passed, 603 s
+   PASS  bench        16 of 16 items passed, 89 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 610 s
 
-Coverage is 100% of lines (1,449 of 1,449) and 99.8% of branches (483 of
-484, the same hold branch of ``rbd_disp_in.sv`` as before). The mutants
-check caught 27 of 30 over all modules and 15 of 20 in control logic. The
-survivors are those of ``bench.rst`` except mutant 3, which is now set aside.
+The netlist of the merged RTL has not yet been simulated at gate level.
 
-The final netlist was not simulated, because this worktree has no routed
-database, so the gatesim check still fails on its ``final`` item. The
-``rtl`` check, which compares the final netlist with the RTL from random
-states, was not run for the same reason.
+On the merged RTL coverage is 100% of lines (1,347 of 1,347) and 99.8% of
+branches (461 of 462, the same hold branch of ``rbd_disp_in.sv`` as
+before). The mutants check caught 27 of 30 over all modules and 15 of 20
+in control logic. The survivors are those of ``bench.rst``; mutant 3 is now
+set aside by the check's rule.
+
+No routed database exists yet, so the gatesim check fails on its
+``final`` item, and the ``rtl`` check, which compares the final netlist
+with the RTL from random states, has not been run again.

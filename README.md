@@ -54,7 +54,7 @@ starts ([runs/random_start.rst](runs/random_start.rst)); it synthesizes to
 | static IR drop | 2% per rail | not measured | |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | signoff, function group |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | signoff, function group |
-| gate-level simulation | every run from random and all-ones starts | 48 of 48 on the netlist of the frozen RTL, 60 of 60 on run C's netlist with the current bench | runs/random_start.rst |
+| gate-level simulation | every run from random and all-ones starts | with the current bench, 60 of 60 on the netlist of RTL 1917ddf and 48 of 48 on that of the RTL's reset changes before the multiplier package was merged; not yet run on the frozen RTL's netlist | runs/random_start.rst |
 
 ## What is closed and what is open
 
