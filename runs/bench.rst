@@ -17,7 +17,9 @@ and mutant verdicts:
    figures: bench_row_cycles=70 bench_row_cycles_16=22 bench_row_cycles_256=22 bench_row_cycles_1024=70
 
 The 12 runs together take 6.5 s of simulation. Coverage reached 100% of
-lines (1,435 of 1,435) and 99.8% of branches (477 of 478). The branch not
+lines (1,435 of 1,435) and 99.8% of branches (477 of 478); on the frozen
+RTL of commit 364314b it is 1,347 of 1,347 lines and 461 of 462 branches
+(``random_start.rst``), with the same branch missed. The branch not
 reached is the hold branch at ``rtl/rbd_disp_in.sv`` line 284, whose
 register's clock gate opens only for reset, context allocation or an
 error mark, so the branch runs only while ``scan_en`` forces the gate
