@@ -409,6 +409,12 @@ run D, at 54% utilization against 59%, and 65 SLVT cells. Its placement
 stage took 5 minutes against 23 for run D. Runtimes in the table run from
 one stage database to the next.
 
+On run E's placed database the slice check found all 8,336 registers in
+place, the Vt check passed, the floorplan check passed 44 of 44 items, and
+``signoff run signoff/rbd.toml --early build/flow_e/3_place.odb`` passed
+lock, placement, exceptions, constrained and sdc (SIGNOFF PARTIAL), the
+same steps that CI runs on its own placement.
+
 Results
 -------
 
