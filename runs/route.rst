@@ -415,6 +415,24 @@ place, the Vt check passed, the floorplan check passed 44 of 44 items, and
 lock, placement, exceptions, constrained and sdc (SIGNOFF PARTIAL), the
 same steps that CI runs on its own placement.
 
+Run E's clock tree stage (``flow/rbd/clock.tcl`` of commit cbb0dea, no
+spacing rule) ran last and printed:
+
+.. code-block:: text
+
+   FLOW after the tree setup WNS -189.8 ps TNS -74016.3 ps, hold WNS -313.9 ps TNS -107594.2 ps
+   final | 15 | 1566 | 123 | 38 | 66 | +0.1% | -105.223 | -1967.9 | -6544.1 | 735 | u_disp_in.u_map_gate.u_cell/ENA
+   final |  1 | 12737 | 0 | +2.8% | -104.730 | -25931.340 | u_ground.emit_pointer[5]/SI
+   FLOW after repair setup WNS -104.2 ps TNS -6443.2 ps, hold WNS -104.9 ps TNS -25566.4 ps
+   Design area 34510 um^2 57% utilization.
+   FLOW SLVT cells: 1155 of 158285 (0.7%)
+
+Setup after the tree is worse than run C's (-104.2 against -55.7 ps), again
+on the enables of ``u_disp_in``'s map and context gates from
+``disp_tvalid``, and hold still misses on scan inputs between gated and
+ungated branches. These paths were not read further in this session, and
+run E's global route has not been run.
+
 Results
 -------
 
@@ -435,6 +453,7 @@ iterations
 E, placement               +1.3       0.0         not timed  1 [#]_       --     32,705       30 min
 E, global route, no        -41.5      -6.2        -12.1      9,604        --     --           3 min
 rip-up iteration [#]_
+E, clock tree, repaired    -104.2     -6.4        -104.9     --           --     34,510       36 min
 =========================  =========  ==========  =========  ===========  =====  ===========  =========
 
 .. [#] At global placement, before buffering, with the reset and scan enable nets left out.

@@ -86,7 +86,9 @@ Open:
   them before global placement. Run E, the frozen RTL placed that way,
   meets setup at placement (+1.3 ps) with 141,513 cells at 54%
   utilization, and its placement reads 9,604 of total overflow at global
-  route before any rip-up iteration; it has no clock tree yet.
+  route before any rip-up iteration. Its clock tree, built last, reads
+  -104.2 ps setup and -104.9 ps hold after repair; its global route has
+  not run.
   Detailed routing, fill, GDS, the hand-off views, IR drop, power, DRC,
   LVS, the whole sign-off run in both modes and the own checks on the
   routed database have not run. `make signoff` is written but has not
