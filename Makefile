@@ -27,7 +27,7 @@ place_inputs := $(common_inputs) flow/lib/place.tcl flow/scan_stitch.tcl build/s
 cts_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/cts.tcl flow/rbd/clock.tcl $(FLOW_SDC)
 global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/lib/route.tcl $(FLOW_SDC)
 route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl
-eco_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/eco.tcl $(FLOW_SDC)
+eco_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/rbd/eco.tcl $(FLOW_SDC)
 finish_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/finish.tcl $(FLOW_SDC)
 views_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/views.tcl $(FLOW_SDC)
 

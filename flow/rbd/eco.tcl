@@ -1,9 +1,10 @@
 # rbd ECO
 
-# The round repairs timing on the routed block and reroutes only the nets that changed, before fill.
+# The round repairs timing on the routed block, then routes the block again from new guides, before fill.
 # Sign-off's parasitics are read where ECO_SPEF_DIR names them, else the block is extracted afresh.
 source flow/lib/common.tcl
 source flow/lib/closure.tcl
+source flow/lib/congestion.tcl
 
 # read the routed block with the built trees
 read_stage_corners 5_2_route {SS FF}
@@ -84,8 +85,7 @@ foreach inst $locked {
 check_placement -verbose
 check_slices
 
-# destroy the wires of every net whose pins changed
-# The router keeps old wires as they are, so a net with a new, resized or moved pin is routed again from its guides.
+# count the nets whose pins changed
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,17 +104,40 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $touched $name] || ![dict exists $nets_before $name]
       || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr changed
   }
 }
-puts "FLOW $changed nets rerouted"
-global_route
+puts "FLOW $changed nets changed by the ECO"
 
-# route the changed nets
+# route the block again from new guides
+# The detailed router routes every net that has a guide, and global_route gives every net one, so a net whose old
+# wires were kept was routed a second time over them: on run K's ECO that made 2,926,821 markers at 60% of the
+# router's first pass, at 35 GB, and the stage was stopped. With every signal wire destroyed, the ECO's detailed
+# route is the same task as the route stage's, which ended clean on the same block.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "FLOW wires of $destroyed nets destroyed"
+report_congestion $build_dir/5_3_eco_congestion.rpt
+set overflow 0
+set input [open $build_dir/5_3_eco_congestion.rpt]
+foreach line [split [read $input] "\n"] {
+  if {[string match "*bbox*" $line]} { incr overflow }
+}
+close $input
+puts "FLOW ECO global route: $overflow overflow markers"
+
+# FLOW_ROUTE_THREADS gives the detailed router more threads, as in the route stage.
+if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
+  set_thread_count $::env(FLOW_ROUTE_THREADS)
+}
+
 # A pin without an access point (DRT-1231) can stop the router on nets that were not touched, so the wires
 # of the nets it names are destroyed as well and the router runs once more.
 set route_command {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -verbose 1}
@@ -132,6 +155,16 @@ if {[catch $route_command message]} {
   puts "FLOW DRT-1231: wires of [expr {[llength $stuck] / 2}] more nets destroyed"
   eval $route_command
 }
+check_antennas -report_file $build_dir/5_3_antenna.rpt
+set markers 0
+if {[file exists $build_dir/5_3_eco_drc.rpt]} {
+  set input [open $build_dir/5_3_eco_drc.rpt]
+  foreach line [split [read $input] "\n"] {
+    if {[string match "*violation type*" $line]} { incr markers }
+  }
+  close $input
+}
+puts "FLOW ECO detailed route: $markers DRC markers"
 
 # write the repaired block
 write_stage 5_3_eco
