@@ -125,12 +125,15 @@ foreach net [$block getNets] {
 }
 puts "FLOW wires of $destroyed nets destroyed"
 report_congestion $build_dir/5_3_eco_congestion.rpt
+# The global router writes the report only where it finds overflow.
 set overflow 0
-set input [open $build_dir/5_3_eco_congestion.rpt]
-foreach line [split [read $input] "\n"] {
-  if {[string match "*bbox*" $line]} { incr overflow }
+if {[file exists $build_dir/5_3_eco_congestion.rpt]} {
+  set input [open $build_dir/5_3_eco_congestion.rpt]
+  foreach line [split [read $input] "\n"] {
+    if {[string match "*bbox*" $line]} { incr overflow }
+  }
+  close $input
 }
-close $input
 puts "FLOW ECO global route: $overflow overflow markers"
 
 # FLOW_ROUTE_THREADS gives the detailed router more threads, as in the route stage.
