@@ -36,12 +36,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch on the launching register's clock where a scan chain passes from one clock domain to the other"
 
-# scan outputs gated by scan_mode
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "each chain's last flop reaches scan_out through an AND gate with scan_mode, so scan_out is 0 outside scan mode as the interface gives it"
-
 # outputs fixed by the interface
 [[allow]]
 what = "constant_output"

@@ -183,3 +183,73 @@ proc release_port_buffers {} {
   }
   puts "FLOW $count input port buffers released to the repairs"
 }
+
+# note every connected input pin of the block's cells, with its net
+# The tree builder of run K left the clock pin of u_dp.g_lane[4].u_stage_gate_10 unconnected (it had been on
+# core_clk with 458 other clock gates), and 69 registers behind that gate went unclocked into the routed block and
+# its netlist. Nothing in the stage reported it.
+proc note_input_nets {} {
+  set notes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      dict set notes [list [$inst getName] [[$iterm getMTerm] getName]] [$net getName]
+    }
+  }
+  return $notes
+}
+
+# reconnect input pins that a step left unconnected, and stop on any left over
+# A lost pin joins the net that now drives the nearest pin of the same cell type that shared its net before the
+# step (for a clock gate, the cluster net of its nearest neighbouring gate), else of any type.
+proc reconnect_lost_inputs {notes step} {
+  set block [ord::get_db_block]
+  set lost {}
+  set by_net {}
+  dict for {key net_name} $notes {
+    lassign $key inst_name pin_name
+    dict lappend by_net $net_name $key
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      lappend lost $key
+    }
+  }
+  set fixed 0
+  foreach key $lost {
+    lassign $key inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_rank {}
+    foreach other [dict get $by_net [dict get $notes $key]] {
+      if {$other eq $key} continue
+      lassign $other other_name other_pin
+      set other_inst [$block findInst $other_name]
+      if {$other_inst eq "NULL"} continue
+      set other_net [[$other_inst findITerm $other_pin] getNet]
+      if {$other_net eq "NULL"} continue
+      lassign [$other_inst getLocation] ox oy
+      set rank [list [expr {[[$other_inst getMaster] getName] eq $master ? 0 : 1}] [expr {abs($ox - $x) + abs($oy - $y)}]]
+      if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0]
+          || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+        set best $other_net
+        set best_rank $rank
+      }
+    }
+    if {$best eq ""} {
+      error "FLOW $step left $inst_name/$pin_name unconnected, and no pin that shared its net is connected"
+    }
+    $iterm connect $best
+    incr fixed
+    puts [format "FLOW %s left %s/%s unconnected: joined to %s, %.1f um from its nearest former neighbour" \
+      $step $inst_name $pin_name [$best getName] [expr {[lindex $best_rank 1] / 1000.0}]]
+  }
+  puts "FLOW $fixed input pins reconnected after $step"
+  return $fixed
+}

@@ -35,12 +35,17 @@ foreach inst [block_macros] {
 }
 puts "FLOW [llength $sram_clocks] SRAM clock pins detached"
 
+# note the input nets, to find any pin that the tree builder leaves unconnected
+set input_nets [note_input_nets]
+
 # build core_clk from the south pin and fabric_clk to the register file
 # The clock nets get no double-spacing rule: on run C global routing took it off 488 of them, round by round,
 # to relieve the congestion in the lanes, and spent most of its time doing so.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+reconnect_lost_inputs $input_nets "the tree builder"
+unset input_nets
 
 # find the leaf buffers of each tree, by the net at their root
 set leaves {}
