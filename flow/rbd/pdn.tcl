@@ -36,9 +36,16 @@ foreach pair_centre [list [expr {$west_pair - $pair_step}] $west_pair $east_pair
 }
 
 # wide M8 and M9 straps, the block's supply pins on M9
-# M9 covers two thirds of the core, because the feed reaches the block only under the Pad-layer strap pairs and M9 carries the current north and south from there.
+# M9 covers three fifths of the core, because the feed reaches the block only under the Pad-layer strap pairs and M9 carries the current north and south from there.
+# The kit allows M9 at most 2.0 um wide (rule M9.W.5; run K's 4.4 um straps broke it 46 times in the sign-off run's drc), so each
+# rail has two 1.9 um straps in each quarter band, where it had one of 4.4 um: 86% of the metal. The four straps stand 1.2 um
+# apart, and a quarter band's group 1.66 um from the next, against the 1.0 um that wide M9 needs; pdngen kept only the first of
+# two calls on one layer, so one call lays all four. The offset is the first strap's centre line.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.984 -pitch [expr {$band_um / 4}] -offset 4.0
+set m9_width 1.9
+set m9_spacing 1.2
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch [expr {$band_um / 4}] \
+  -nets {VSS VSS VDD VDD} -offset [expr {4.0 - ($m9_width + $m9_spacing) / 2}]
 
 # connect the layers
 # M6 to M7 and M8 to M9 take wider cut pitches, because pdngen's default arrays break the kit's via spacing there.
