@@ -716,6 +716,78 @@ misses setup at three clock gates (``u_fit.u_math_gate`` -108.8 ps,
 loaded from the stage before, and drops the root clocking; run J is its
 first layout.
 
+Run K: make signoff from a clean clone, routed
+----------------------------------------------
+
+Run K is ``make signoff`` in a fresh clone of commit 27abef7 (all three RTL
+changes, the reset copies, and the SLVT swap on the global routes) on a new
+machine with an empty build folder, with ``FLOW_ROUTE_SETUP_LIMIT=-250`` and
+``FLOW_ROUTE_THREADS=10``, started at 21:59. Synthesis and the floorplan took
+5 minutes, global placement 24, placement 8, the tree stage 43, the global
+route step 26 and the detailed route 37 minutes (10 threads, peak 27.5 GB).
+Figures are read from the stage logs in ``build/flow/``:
+
+=============================  ==========  ==========  ===========  ============================
+stage                          WNS (ps)    TNS (ns)    hold (ps)    note
+=============================  ==========  ==========  ===========  ============================
+placement, ideal clocks        +1.2        0           not timed    144,152 cells, 0.0% SLVT
+after the tree                 -190.5      -88.2       -145.8
+after setup repair             -51.0       -7.36       --           worst ``u_disp_in.g_context[2]``
+and the SLVT swap                                                   data input; 2.4% SLVT
+tree stage, after hold repair  -108.2      -16.7       -67.7        166,175 cells, 679 hold
+                                                                    buffers
+global route                   -108.0      -13.3       -68.5        0 overflow markers
+after global-route repair      -58.1       -15.7       -22.8        on the global routes
+after the SLVT swap on the     -31.6       -4.14       -45.0        2,960 cells swapped;
+global routes                                                       171,162 cells, 3.9% SLVT
+detailed route, extracted      -29.5       -1.03       -22.9        0 DRC markers, 0 antenna
+                                                                    violations
+=============================  ==========  ==========  ===========  ============================
+
+The reset copies took the tree stage's hold repair from run I's -371.9 ps
+start and two hours to -121.7 ps and 43 minutes, and the global routes now
+read close to the detailed route (-31.6 against -29.5 ps), where run I lost
+93 ps between its placement-parasitic repair and its global routes.
+
+On the detailed route, after the ECO's SLVT swap (204 cells, -24.2 ps and
+-0.56 ns), the worst path runs from ``u_fit.cycle[1]``, clocked at 700.3 ps,
+to ``u_fit.operand_a[1][30]``, clocked at 517.2 ps: 183 ps of skew, and one
+net (``place13978``, 21 loads) takes 180 ps of wire delay. The next eleven
+end at ``u_decision.queue_match`` and ``line_match``, launched by the
+decision SRAM ``g_macro[3]`` at 708.8 ps and captured at 583.1 ps. Setup on
+the routed block is a matter of the tree's skew between the gated and free
+branches more than of logic depth. In a scratch session on that block,
+``repair_timing -setup`` crashed (signal 11 in the global router's callback
+from ``dbInst::swapMaster``), as on run E; an upsize by ``swapMaster`` from
+Tcl (``place13978`` to BUFx12f) ran and gained 2.1 ps, since the delay is in
+the wire.
+
+The ECO stage of commit 27abef7 (SLVT swap, 1,865 hold buffers, 25,883 nets
+with new pins) kept the wires of the other nets and ran a whole global
+route before the detailed route. The router then routed every net a second
+time, over its kept wires: its track assignment took 755,495 vertical
+wires, as many as the route stage's 746,758, and its first pass reached
+2,926,821 markers at 60%, at 35 GB. The stage was stopped at 01:01.
+Commit 3fd03e0 destroys every signal wire before the ECO's global route, so
+that its detailed route is the route stage's task again. Run K was then
+finished from ``5_2_route.odb`` (``FLOW_FINISH_FROM=5_2_route``), its three
+timing views were written one session a corner, and the sign-off command
+was run on it by hand with ``--record``; its record is
+``runs/signoff.rst``.
+
+A trial of commit 3fd03e0's ECO on a copy of run K's detailed route, on 8
+threads, repaired hold (1,865 buffers), destroyed the wires of 173,225 nets
+and routed the block globally with 0 overflow markers; its detailed route
+was at 60% of the first pass with 20,962 markers (the route stage's own
+pattern) when the kernel's out-of-memory killer ended it at 28 GB, with the
+sign-off run and a scratch session of the tree stage working beside it. The
+stage has still not run to its end.
+
+A scratch session of the tree builder on run K's placement with
+``-balance_levels`` added read -190.5 ps and -88.2 ns after the tree, as
+without it; the registers' clock arrival there ran from 404 ps (5th
+percentile) to 661 ps (95th), median 628 ps.
+
 Not done or not checked
 -----------------------
 

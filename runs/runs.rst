@@ -202,3 +202,12 @@ detail; its figures after routing come from the sign-off run.
      - n/a
      - not run
      - not recorded
+   * - run K, make signoff from a clean clone of 27abef7 (route.rst, signoff.rst)
+     - detailed route, finished without ECO, whole sign-off run
+     - 171,162 routed
+     - -32.1 (sign-off, SS); -29.5 on the flow's extraction
+     - -9,114 (sign-off)
+     - -22.9 ps at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off drc 46 (M9 width)
+     - 36,095 with macros (59%) after global-route repair

@@ -1,6 +1,118 @@
 Whole sign-off run of rbd
 =========================
 
+Two whole runs of the sign-off command stand here: run K, the current flow
+and RTL, and run E, the first routed block.
+
+Run K
+-----
+
+Run K (``runs/route.rst``) is ``make signoff`` from a clean clone of commit
+27abef7. Its ECO stage was stopped (the router routed every net a second
+time over its kept wires), so the block was finished from ``5_2_route.odb``
+by hand, its three timing views written one session a corner, and the
+sign-off command run by hand in the clone:
+
+.. code-block:: text
+
+   FLOW_FINISH_FROM=5_2_route openroad -no_init -exit flow/lib/finish.tcl
+   FLOW_VIEW_CORNER=SS openroad -no_init -exit flow/lib/views.tcl    (then TT, FF)
+   signoff run signoff/rbd.toml -j 10 --out build/signoff/rbd --record
+
+It started at 01:24, took 82 minutes (4,948 s to its last check) on 10
+cores beside other work, and wrote ``runs/signoff.csv`` (16 figures). The
+verdict was ``SIGNOFF FAIL``: 16 checks passed, 7 failed and 5 stood open;
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Most misses have one cause: the tree builder left the
+clock pin of the clock gate ``u_dp.g_lane[4].u_stage_gate_10`` unconnected
+(on ``3_place.odb`` it is on ``core_clk``; on ``4_cts.odb`` and every later
+database it is on no net; a replay of the tree stage on the placement showed
+it lost inside ``flow/rbd/clock.tcl``, which runs the tree builder), so the
+69 registers behind it have no clock. Commit e7474e4 makes the tree stage
+reconnect any input that the tree builder drops, and stop if it cannot; it
+has not been laid out.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+lock           pass      2 of 2
+size           pass      2 of 2
+structure      fail      the clock gate's clock pin undriven; the
+                         ``scan_out`` constant-output allowance matched
+                         nothing, since the outputs are gated by
+                         ``scan_mode`` (removed in commit e7474e4)
+design         pass      14 of 14
+bench          pass      16 of 16
+coverage       pass      3 of 3
+crossings      fail      69 registers of ``u_dp.g_lane[4]`` take no clock
+gatesim        fail      12 of 24: the synthesized netlist passes, the final
+                         netlist fails every test (wrong boundary columns)
+lvs            pass      7 of 7
+mutants        pass      2 of 2
+equiv          fail      69 registers' clocks differ from the synthesized
+                         netlist
+power          error     the workload fails on the final netlist
+ir             open      not judged, for the same reason
+grid           pass      7 of 7
+drc            fail      46 M9 shapes over the 2.0 um maximum width
+                         (M9.W.5): the 4.4 um supply straps; 131 of 651
+                         windows drawn
+rtl            open      69 registers' clocks differ from the RTL; 121
+                         registers of ``u_fit.gain`` undecided
+placement      pass      4 of 4
+macros         pass      11 of 11
+electrical     open      slew: 96 pins over 320 ps at SS (worst 613.6 ps at
+                         ``_204500_/B``); no tie or port-buffer miss left
+parasitics     pass      3 of 3
+slack          open      setup -32.1 ps at SS (``disp_tvalid`` to
+                         ``u_disp_in.g_context[2].lambda_q[27]``, 705
+                         endpoints, 9.1 ns); hold -22.9 ps at FF (166
+                         endpoints), -14.2 ps at SS (2)
+corners        pass      11 of 11
+exceptions     pass      3 of 3
+clocks         open      port skew 62.3 ps (limit 50); clock slew 133.9 ps
+                         at TT on 50 pins (limit 60)
+sdc            pass      23 of 23
+constrained    fail      the 69 unclocked registers; 183 endpoints
+                         unconstrained behind them
+routing        pass      6 of 6
+goals          pass      1 of 1
+=============  ========  ===================================================
+
+Against run E: setup went from -105.2 to -32.1 ps and from 26.3 to 9.1 ns
+of TNS, function hold from -39.1 to -22.9 ps, scan-shift hold and removal
+from -96.0 and -133.2 ps to the same -14.2 ps as function (the port
+timing of commit abd45d3), the port skew from 489 to 62.3 ps (the reset
+copies of commit 971e3f8) and clock slew from 229 to 133.9 ps; the
+electrical check lost its tie-fanout and unbuffered-input misses. The M9
+width miss is new, from the strengthened grid of commit 6a0d8e4, which run E
+did not carry; commit fe6e671 replaces each 4.4 um strap by two of 1.9 um.
+
+Own checks on run K's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run by hand in the clone (the Makefile's ``check-routed`` names the ECO
+database, which does not exist), on ``build/flow/final.odb`` and
+``build/flow/views/rbd.v``:
+
+=================================  ========  ==============================
+check                              result    figure
+=================================  ========  ==============================
+floorplan (``check_floorplan``)    pass      44 of 44; 16 of 16 chains traced
+slices (``check_slices``)          pass      8,727 of 8,727 at their sites
+SLVT share (``check_vt``)          pass      6,726 of 171,162 (3.9%)
+scan shift (``scan_shift_test``)   fail      chains 5 and 6: 65 of 65 bits
+                                             wrong (through the unclocked
+                                             registers); 14 chains pass
+deadline on the netlist            pass      215,090 cycles
+four-state on the netlist          fail      ``bnd_tdata`` unknown from core
+                                             cycle 601 (16 samples); every
+                                             control output known through
+                                             the 100 idle cycles after reset
+=================================  ========  ==============================
+
+Run E
+-----
+
 This record covers the first whole run of the sign-off command on a routed
 rbd block: run E, the frozen RTL of commit 364314b as synthesized before
 commit 1d0d64c, with its clock tree from the flow of commit cbb0dea and its
