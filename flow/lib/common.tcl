@@ -168,7 +168,12 @@ proc check_supplies {{floorplanning 0}} {
 # restrict the resizer and the router to the block's cells and layers
 proc set_implementation_limits {} {
   global signal_layers clock_layers platform_dir
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_cell_limits
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+}
+
+# the cells that repairs may not use
+proc set_cell_limits {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }

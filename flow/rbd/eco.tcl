@@ -12,7 +12,9 @@ release_port_buffers
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-set_implementation_limits
+# The routing layers are set only after the repairs: once they are, the global router watches every cell, and a resize
+# on the routed block crashed in its callback (signal 11 in GRouteDbCbk::instItermsDirty from dbInst::swapMaster, run K).
+set_cell_limits
 
 # read parasitics per corner
 # ECO_SPEF_DIR names the parasitics folder of the sign-off run to start from.
@@ -54,11 +56,19 @@ foreach inst [$block getInsts] {
 swap_failing_paths_to_slvt 4
 report_stage_timing "after the SLVT swap"
 
+# repair slew and setup on the extracted parasitics
+# With the routing layers not yet set, both ran on run K's routed block: repair_design mended 88 slew misses with
+# 61 buffers, and repair_timing took setup from -29.5 to -5.4 ps. New nets have no parasitics until the block is
+# routed again, so the figures after them are estimates, and the route below decides.
+repair_design
+report_stage_timing "after repair_design"
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -max_passes 100
+swap_failing_paths_to_slvt 2
+report_stage_timing "after setup repair"
+
 # repair hold with the delay cells freed
-# The repairs work on the extracted parasitics, and new nets get none. Setup is repaired only by the swap above: on run E's
-# routed block repair_timing -setup crashed (signal 11, with and without rebuffering), and under incremental
-# global routing the resizer failed to build trees from the global routes (RSZ-0074), so the changed nets are
-# routed globally afterwards.
+# The repairs work on the extracted parasitics, and new nets get none. Under incremental global routing the resizer
+# failed to build trees from the global routes (RSZ-0074), so the block is routed globally afterwards.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 time_port_hold
@@ -108,6 +118,9 @@ foreach net [$block getNets] {
   }
 }
 puts "FLOW $changed nets changed by the ECO"
+
+# set the routing layers, now that the repairs are done
+set_implementation_limits
 
 # route the block again from new guides
 # The detailed router routes every net that has a guide, and global_route gives every net one, so a net whose old
