@@ -111,9 +111,14 @@ Open:
   paths come from skew between the tree's branches (a `u_fit` path launched
   at 700 ps and captured at 517 ps, decision SRAM reads launched at 709 ps
   and captured at 583 ps) more than from logic depth, and one net of 21
-  loads takes 180 ps of wire. `repair_timing -setup` crashes on the routed
-  block (signal 11 in the global router's callback); the tree builder's
-  `-balance_levels` changed nothing after the tree on run K's placement.
+  loads takes 180 ps of wire. `repair_timing -setup` crashed on the routed
+  block (signal 11 in the global router's callback) while the routing
+  layers were set; without them, in a scratch session on run K's detailed
+  route, it took setup from -29.5 to -5.4 ps on the flow's extraction (new
+  nets without parasitics, so an estimate), and `repair_design` mended 88
+  slew misses. Commit 4ef365a puts both into the ECO stage, not yet run to
+  its end. The tree builder's `-balance_levels` changed nothing after the
+  tree on run K's placement.
 - **Hold** misses by 22.9 ps at FF before any ECO; the ECO stage, which
   repairs it (1,865 hold buffers on run K), has not run to its end.
 - **Clocks**: port skew 62.3 ps against 50 ps, and 50 clock pins over 60 ps
