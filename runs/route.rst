@@ -761,6 +761,13 @@ branches more than of logic depth. In a scratch session on that block,
 from ``dbInst::swapMaster``), as on run E; an upsize by ``swapMaster`` from
 Tcl (``place13978`` to BUFx12f) ran and gained 2.1 ps, since the delay is in
 the wire.
+In a second scratch session on the same block, with the sign-off dont-use
+list but without ``set_routing_layers`` and the layer adjustment (which
+start the global router's callbacks), ``repair_design`` found 88 slew
+misses and inserted 61 buffers, and ``repair_timing -setup`` then ran to
+its end: -29.5 ps and -1.03 ns became -5.4 ps and -0.057 ns, on the flow's
+extraction with no parasitics on the new nets. Commit 4ef365a puts both
+into the ECO stage ahead of the hold repair.
 
 The ECO stage of commit 27abef7 (SLVT swap, 1,865 hold buffers, 25,883 nets
 with new pins) kept the wires of the other nets and ran a whole global
