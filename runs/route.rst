@@ -795,6 +795,25 @@ A scratch session of the tree builder on run K's placement with
 without it; the registers' clock arrival there ran from 404 ps (5th
 percentile) to 661 ps (95th), median 628 ps.
 
+Run L: make signoff from a clean clone of commit fe6e671
+--------------------------------------------------------
+
+Run L is ``make signoff`` in a fresh clone of commit fe6e671 (the reconnect
+of lost inputs in the tree stage, and the M9 straps of two 1.9 um a rail),
+with the same settings as run K, started at 02:28. Its placement reported
++1.2 ps of setup with ideal clocks and 144,152 cells, as run K's did (the
+M9 straps do not reach placement), and on it the floorplan check (44 of 44),
+the slice check, the Vt check and ``signoff run --early`` (lock, placement,
+constrained, exceptions and sdc) passed. In its tree stage the tree builder
+again dropped the clock pin of ``u_dp.g_lane[4].u_stage_gate_10``, and the
+stage joined it to ``delaynet_114_core_clk``, the net that the builder had
+given to ``u_dp.g_lane[4].u_minimum_gate`` and ``u_dp.g_lane[3].u_stage_gate_12``
+(read on run K's tree). The stage's message gives the distance to that
+neighbour as 0.0 um, where run K's placement has the two gates 0.27 um
+apart; why has not been read. After the tree it read -190.5 ps and
+-88.3 ns, hold -145.8 ps. The run was in its tree stage's repairs when this
+record was written; the session ends before it can reach sign-off.
+
 Not done or not checked
 -----------------------
 
