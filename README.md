@@ -39,17 +39,22 @@ chains and the four-state run on the routed netlist. Commit e7474e4 makes
 the tree stage reconnect any input pin that the tree builder drops and stop
 if it cannot. The drc miss is the 4.4 um M9 supply straps against the
 kit's 2.0 um maximum; commit fe6e671 lays two 1.9 um straps a rail instead.
-Neither commit has been laid out: run L, `make signoff` from a clean clone
-of commit fe6e671, was started at 02:28 and had not reached the tree stage
-when these figures were written.
+Neither has reached a routed block: run L, `make signoff` from a clean
+clone of commit fe6e671, started at 02:28, placed the block as run K did
+(its placed checks and `signoff run --early` pass), and in its tree stage
+the builder dropped the same pin and the stage rejoined it to the cluster
+net of the neighbouring gate; run L cannot reach sign-off in this session.
 
 The ECO stage of commit 27abef7 kept the wires of unchanged nets, and the
 detailed router then routed every net a second time over them (2.9 million
 markers at 60% of its first pass); it was stopped. Commit 3fd03e0 destroys
 every signal wire and routes the block again from the ECO's global route. A
-trial of it on run K's routed block was ended by the kernel's out-of-memory
-killer (28 GB) during its detailed route, while the sign-off run worked
-beside it, so the ECO stage has still not run to its end.
+first trial of it on run K's routed block was ended by the kernel's
+out-of-memory killer (28 GB) during its detailed route, while the sign-off
+run worked beside it; a second, of commit 4ef365a (with the setup and slew
+repair), read -6.3 ps of setup after its repairs (an estimate, before the
+reroute) and was routing in detail when these lines were written. The ECO
+stage has not yet run to its end.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
