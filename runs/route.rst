@@ -810,9 +810,23 @@ stage joined it to ``delaynet_114_core_clk``, the net that the builder had
 given to ``u_dp.g_lane[4].u_minimum_gate`` and ``u_dp.g_lane[3].u_stage_gate_12``
 (read on run K's tree). The stage's message gives the distance to that
 neighbour as 0.0 um, where run K's placement has the two gates 0.27 um
-apart; why has not been read. After the tree it read -190.5 ps and
--88.3 ns, hold -145.8 ps. The run was in its tree stage's repairs when this
-record was written; the session ends before it can reach sign-off.
+apart; why has not been read. On run L's ``4_cts.odb`` no input pin of
+any cell is unconnected (run K's had this one), and the gate is on
+``delaynet_114_core_clk`` with its two neighbours. The tree stage, 43
+minutes as in run K, read:
+
+=============================  ==========  ==========  ===========
+read                           WNS (ps)    TNS (ns)    hold (ps)
+=============================  ==========  ==========  ===========
+after the tree                 -190.5      -88.3       -145.8
+after setup repair and the     -22.5       -0.47       --
+SLVT swap
+after hold repair              -77.2       -21.2       -68.4
+=============================  ==========  ==========  ===========
+
+against run K's -51.0 ps after its swap and -108.2 ps after hold repair.
+The run was in its global-route step when this record was written; the
+session ends before it can reach sign-off.
 
 Not done or not checked
 -----------------------
