@@ -825,8 +825,13 @@ after hold repair              -77.2       -21.2       -68.4
 =============================  ==========  ==========  ===========
 
 against run K's -51.0 ps after its swap and -108.2 ps after hold repair.
-The run was in its global-route step when this record was written; the
-session ends before it can reach sign-off.
+Its global-route step (26 minutes) found 0 overflow markers and read
+-72.7 ps at global route, -49.2 ps after repair (hold -14.8 ps) and
+-27.7 ps and -1.57 ns after the SLVT swap on the global routes (hold
+-28.6 ps; scan shift +25.5 ps setup and +0.9 ps hold), against run K's
+-31.6 ps and -4.14 ns. Run L was then ended at 04:12, before its detailed
+route, so that the ECO trial routing beside it would keep its memory; it
+has no routed block.
 
 Not done or not checked
 -----------------------

@@ -43,7 +43,9 @@ Neither has reached a routed block: run L, `make signoff` from a clean
 clone of commit fe6e671, started at 02:28, placed the block as run K did
 (its placed checks and `signoff run --early` pass), and in its tree stage
 the builder dropped the same pin and the stage rejoined it to the cluster
-net of the neighbouring gate; run L cannot reach sign-off in this session.
+net of the neighbouring gate. Run L reached global routing with 0
+overflow markers and -27.7 ps of setup (run K -31.6 ps) and was ended
+there, before its detailed route; it has no routed block.
 
 The ECO stage of commit 27abef7 kept the wires of unchanged nets, and the
 detailed router then routed every net a second time over them (2.9 million
