@@ -833,6 +833,32 @@ Its global-route step (26 minutes) found 0 overflow markers and read
 route, so that the ECO trial routing beside it would keep its memory; it
 has no routed block.
 
+ECO trial of commit 4ef365a on run K's detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a clone of commit 4ef365a, on a copy of run K's ``5_2_route.odb`` with
+the sign-off run's parasitics (``ECO_SPEF_DIR``), and 6 router threads, the
+ECO stage ran to its end for the first time (02:57 to 04:21):
+
+=============================  ==========  ==========  ===========
+read                           WNS (ps)    TNS (ns)    hold (ps)
+=============================  ==========  ==========  ===========
+before the ECO                 -29.5       -1.03       -22.9
+after the SLVT swap            -24.2       -0.56       -22.9
+after ``repair_design``        -24.2       -0.49       -22.9
+after ``repair_timing``        -6.3        -0.077      -22.9
+(estimate, new nets unrouted)
+finished, extracted            -25.8       -1.21       -6.0
+=============================  ==========  ==========  ===========
+
+The hold repair inserted 1,875 buffers and left no endpoint under its
+margin; the global route had 0 overflow markers, and the detailed route of
+all 173,225 nets took 60 minutes (peak 31.9 GB) and ended with 0 DRC markers
+and 0 antenna violations. The setup that ``repair_timing`` found on the old
+wires was mostly lost once the block was routed again (-6.3 to -25.8 ps),
+and hold came to -6.0 ps on the flow's extraction. The finished block (173,186
+cells, 4.0% SLVT) has not been through the sign-off command.
+
 Not done or not checked
 -----------------------
 

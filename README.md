@@ -53,10 +53,12 @@ markers at 60% of its first pass); it was stopped. Commit 3fd03e0 destroys
 every signal wire and routes the block again from the ECO's global route. A
 first trial of it on run K's routed block was ended by the kernel's
 out-of-memory killer (28 GB) during its detailed route, while the sign-off
-run worked beside it; a second, of commit 4ef365a (with the setup and slew
-repair), read -6.3 ps of setup after its repairs (an estimate, before the
-reroute) and was routing in detail when these lines were written. The ECO
-stage has not yet run to its end.
+run worked beside it. A second, of commit 4ef365a (with the setup and slew
+repair), ran to its end on a copy of run K's detailed route: 1,875 hold
+buffers, 0 overflow, 0 DRC markers after a 60-minute detailed route, and on
+the flow's extraction of the finished block -25.8 ps of setup and -6.0 ps
+of hold, against -29.5 and -22.9 ps before it. That block has not been
+through the sign-off command.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -126,8 +128,9 @@ Open:
   slew misses. Commit 4ef365a puts both into the ECO stage, not yet run to
   its end. The tree builder's `-balance_levels` changed nothing after the
   tree on run K's placement.
-- **Hold** misses by 22.9 ps at FF before any ECO; the ECO stage, which
-  repairs it (1,865 hold buffers on run K), has not run to its end.
+- **Hold** misses by 22.9 ps at FF before any ECO; the ECO trial of commit
+  4ef365a on run K's route left -6.0 ps on the flow's extraction, not yet
+  judged by the sign-off command.
 - **Clocks**: port skew 62.3 ps against 50 ps, and 50 clock pins over 60 ps
   of slew at TT (worst 133.9 ps in `u_traceback`).
 - **Electrical**: 96 pins over the 320 ps slew limit at SS.
