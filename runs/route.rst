@@ -862,13 +862,10 @@ cells, 4.0% SLVT) has not been through the sign-off command.
 Not done or not checked
 -----------------------
 
-- Run E's route was finished and signed off before any ECO
-  (``runs/signoff.rst``). The ECO stage's one complete hold repair on it
-  was ended during detailed routing by the kernel's out-of-memory killer
-  (28 GB resident, while another large session ran beside it), so no
-  ``5_3_eco.odb`` exists, and the stage as committed (SLVT swap, hold,
-  global routing from scratch before the detailed route) has not run to
-  its end.
+- Run E's and run K's routes were finished and signed off before any ECO.
+  The ECO stage ran to its end only as a trial of commit 4ef365a on a copy
+  of run K's route (above), and that block has not been through the
+  sign-off command; no ``make signoff`` has yet run the ECO stage.
 - The flow's shift-mode hold repair uses the functional SDC with
   ``scan_en`` and ``scan_mode`` at 1. Since commit abd45d3 it also times
   hold from ``scan_in`` (at the trees' mean arrival, no minimum delay) and
