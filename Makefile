@@ -130,7 +130,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 signoff:
 	@status=0; \
 	if $(MAKE) synth views; then \
-	  $(SIGNOFF) run signoff/rbd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rbd || status=1; \
+	  $(SIGNOFF) run signoff/rbd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rbd || status=1; \
 	  $(MAKE) check-routed || status=1; \
 	else \
 	  status=1; \
@@ -166,6 +166,8 @@ check-placed: check-floorplan
 # tests, as CI runs them
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# the whole run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 .PHONY: test test-model test-function test-deadline test-four-state test-flow check-placed check-routed \
   test-four-state-routed test-deadline-routed
 

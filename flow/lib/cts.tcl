@@ -17,6 +17,17 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# split slow leaves and balance the port registers
+split_slow_leaves 55 30
+split_slow_leaves 55 30
+balance_port_registers 20 35 4
+
+# time the balanced trees
+# Port budgets count from the new mean. Reading the SDC also resets the wire RC, clock wires included.
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage_timing "after the tree"
