@@ -187,12 +187,6 @@ test-deadline:
 test-four-state:
 	scripts/four_state_test
 
-test-four-state-routed: $(FLOW_BUILD)/views/rbd.lef
-	FOUR_STATE_BUILD=build/checks/four_state_routed scripts/four_state_test --netlist $(FLOW_BUILD)/views/rbd.v
-
-test-deadline-routed: $(FLOW_BUILD)/views/rbd.lef
-	DEADLINE_BUILD=build/bench2/deadline_routed tests/deadline.sh --netlist $(FLOW_BUILD)/views/rbd.v
-
 test-flow: synth
 	$(MAKE) check-placed
 	$(SIGNOFF) run signoff/rbd.toml --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -211,3 +211,21 @@ detail; its figures after routing come from the sign-off run.
      - 0
      - 0 router markers; sign-off drc 46 (M9 width)
      - 36,095 with macros (59%) after global-route repair
+   * - run M, run L's global route at a7f261c, ECO in make (route.rst, signoff.rst)
+     - ECO, finish, views, whole sign-off run
+     - 173,977 routed
+     - -53.3 (sign-off, SS); -21.9 on the flow's extraction
+     - -15,260 (sign-off)
+     - -5.3 ps at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 36,094 with macros (59.3%)
+   * - run N, run L's placement at 1274e39, split leaves and balanced ports (route.rst)
+     - ECO running when recorded
+     - 172,393 at global route
+     - -38.7 detailed route, own extraction (-22.7 at global route)
+     - -811 detailed route
+     - -47.8 ps before the ECO
+     - 0
+     - 0 router markers
+     - not recorded

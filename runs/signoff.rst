@@ -1,8 +1,112 @@
 Whole sign-off run of rbd
 =========================
 
-Two whole runs of the sign-off command stand here: run K, the current flow
-and RTL, and run E, the first routed block.
+Three whole runs of the sign-off command stand here: run M, the current
+flow with the ECO stage, run K before it, and run E, the first routed block.
+
+Run M
+-----
+
+Run M (``runs/route.rst``) is commit a7f261c built from run L's global
+route: the clone's stamps were rewritten for commit a7f261c, whose only
+change to the stages up to global routing is a refactor that issues the
+same commands (``set_cell_limits`` split from ``set_implementation_limits``),
+and ``make views`` then ran the detailed route, the ECO stage, the finish
+and the three views. The sign-off command ran in the clone on 5 cores,
+beside the detailed route of run N:
+
+.. code-block:: text
+
+   signoff run signoff/rbd.toml -j 5 --record --out build/signoff/rbd
+
+It started at 07:56 and took 84 minutes (5,033 s to its last check), and
+wrote ``runs/signoff.csv`` (17 figures). The verdict was ``SIGNOFF FAIL``:
+16 checks passed, 9 failed and 3 stood open. Each of the 9 failures is
+the single item ``pending/*``, "nothing fails under the pending row: remove
+the row"; every other item of those checks passed. The rows came from run K
+and are removed. What is left open is slack, clocks and electrical.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+lock           pass      2 of 2
+size           pass      133,173 logic cells, buffers and ties aside (bar
+                         150,000)
+structure      stale     7 of 7 items pass; the pending row is stale
+design         pass      14 of 14
+bench          pass      16 of 16
+coverage       pass      100% lines, 100% branches
+crossings      stale     7 of 7 items pass (793 crossings)
+gatesim        stale     24 of 24 runs pass, the final netlist included
+lvs            pass      7 of 7
+mutants        pass      90% and 80% control
+equiv          stale     6 of 6 items pass; 2 of 74,107 compare points rest
+                         on 20,000 random cycles (``u_fit.gain``)
+power          stale     102.3 mW at TT on the workload (clock 14.5 mW,
+                         leakage 1.6 mW)
+ir             stale     VDD 1.68% (11.7 mV), VSS 1.78% (12.4 mV), limit 2%
+grid           pass      7 of 7
+drc            stale     258 rules run, no judged marker; 131 of 651
+                         windows drawn
+rtl            stale     7 of 7 items pass
+placement      pass      4 of 4
+macros         pass      11 of 11
+electrical     open      slew: 91 pins over 320 ps at SS (worst 481.5 ps at
+                         ``_207162_/B``); one output at 23.93 fF over
+                         23.04 fF (``_137701_/Y``)
+parasitics     pass      3 of 3
+slack          open      setup -53.3 ps at SS (``disp_tvalid`` to
+                         ``u_disp_in.shift_table_q[32]``, 853 endpoints,
+                         15.3 ns); hold -5.3 ps at FF (7 endpoints), -2.4 ps
+                         in shift at TT (1)
+corners        pass      11 of 11
+exceptions     pass      3 of 3
+clocks         open      port skew 76.5 ps at SS, 56.0 ps at TT (limit 50);
+                         clock slew 158.3 ps at TT on 57 pins (limit 60)
+sdc            pass      23 of 23
+constrained    stale     19 of 19 items pass
+routing        pass      6 of 6 (0 opens, 0 shorts, 0 violations)
+goals          pass      1 of 1
+=============  ========  ===================================================
+
+"stale" marks a check that failed only on its stale pending row.
+
+Against run K, the reconnected clock pin of commit e7474e4 cleared
+structure, crossings, equiv, rtl, constrained and gatesim, and the power
+and IR checks could run on the workload again. The M9 straps of commit
+fe6e671 cleared drc and brought the static drop from run E's 13.1% and
+12.3% to 1.68% and 1.78%. Hold at FF went from -22.9 to -5.3 ps (166 to 7
+endpoints) with the ECO's 2,292 hold buffers. Setup got worse, from
+-32.1 to -53.3 ps: the worst path leaves ``disp_tvalid`` at its 450 ps
+budget and meets a 30-load buffer (``wire47369``, BUFx16f) whose wire to
+the next buffer takes 127 ps. The flow's own extraction of the same block
+read -21.9 ps. Clock slew (133.9 to 158.3 ps) and port skew (62.3 to
+76.5 ps) are the tree builder's, as before; run N's tree stage treats both.
+
+The slew misses are wire slew the flow did not see after its last routing.
+At ``_207162_/B`` the placement buffer ``place15581`` (BUFx3) drives 41.6 fF
+through 7.7 kOhm, the same figures in the flow's ``final.spef`` and in the
+sign-off parasitics. The ECO stage repairs slew on the wires from before it
+destroys and routes every signal net again, so nothing repairs the new
+routes.
+
+Own checks on run M's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-routed`` in the clone, on ``build/flow/final.odb`` and
+``build/flow/views/rbd.v``:
+
+=================================  ========  ==============================
+check                              result    figure
+=================================  ========  ==============================
+floorplan (``check_floorplan``)    pass      44 of 44; 16 of 16 chains traced
+slices (``check_slices``)          pass      8,727 of 8,727 at their sites
+SLVT share (``check_vt``)          pass      7,267 of 173,977 (4.18%)
+scan shift (``scan_shift_test``)   pass      16 of 16 chains, 0 bit errors
+four-state on the netlist          pass      1,215 core-cycle samples, 0
+                                             unknown
+deadline on the netlist            pass      215,090 cycles (limit 300,000)
+=================================  ========  ==============================
 
 Run K
 -----

@@ -11,7 +11,7 @@ AHB-Lite with an interrupt. The block is flat on ASAP7 at 1.0 GHz (SS,
 
 ![routed rbd](runs/route.png)
 
-The picture is the routed block of run K: the residual-strip macros in the
+The picture is the routed block of run M: the residual-strip macros in the
 west column, the path-cost and fourth strip macro east of the lane spine,
 the decision macros in two facing pairs, and the main units' cells
 highlighted, with the lane-slice registers as columns in the spine.
@@ -19,46 +19,35 @@ highlighted, with the lane-slice registers as columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run K, `make signoff` from a clean clone of commit 27abef7
-(the frozen RTL with the three changes below), routed in detail with 0 DRC
-markers and finished to GDS with its hand-off views from the detailed
-route, because its ECO stage was stopped (see below). The verdict was
-SIGNOFF FAIL: 16 checks pass, 7 fail (structure, crossings, gatesim, equiv,
-drc, constrained, and power with an error) and 5 stand open (ir, rtl,
-electrical, slack, clocks), each listed in `signoff/pending` with its
-figure. Figures in the table come from run K in
-[runs/route.rst](runs/route.rst) and [runs/signoff.rst](runs/signoff.rst)
-unless the row names another run.
+command is on run M, commit a7f261c routed from run L's global route
+through the ECO stage, the finish and the hand-off views (see
+[runs/route.rst](runs/route.rst) for how its earlier stages were reused).
+The verdict was SIGNOFF FAIL: 16 checks pass, 3 stand open (slack, clocks,
+electrical), and 9 failed only on their pending rows, which run K's misses
+had left and which nothing failed under any more (structure, crossings,
+equiv, rtl, gatesim, constrained, power, ir, drc). Those rows are removed
+from `signoff/pending`. The 3 open checks stand there with their figures,
+and the own checks on run M's routed database all pass. Figures in the
+table come from run M in [runs/signoff.rst](runs/signoff.rst) unless the
+row names another run.
 
-Most of run K's misses have one cause: the tree builder left the clock
-pin of one clock gate (`u_dp.g_lane[4].u_stage_gate_10`) on no net, and the
-69 registers behind it went unclocked into the routed block. That breaks
-structure, crossings, equiv, rtl, constrained, gatesim on the final
-netlist, and the workload that power and IR need, and it fails two scan
-chains and the four-state run on the routed netlist. Commit e7474e4 makes
-the tree stage reconnect any input pin that the tree builder drops and stop
-if it cannot. The drc miss is the 4.4 um M9 supply straps against the
-kit's 2.0 um maximum; commit fe6e671 lays two 1.9 um straps a rail instead.
-Neither has reached a routed block: run L, `make signoff` from a clean
-clone of commit fe6e671, started at 02:28, placed the block as run K did
-(its placed checks and `signoff run --early` pass), and in its tree stage
-the builder dropped the same pin and the stage rejoined it to the cluster
-net of the neighbouring gate. Run L reached global routing with 0
-overflow markers and -27.7 ps of setup (run K -31.6 ps) and was ended
-there, before its detailed route; it has no routed block.
+The reconnected clock pin (commit e7474e4) and the 1.9 um M9 straps
+(commit fe6e671) did what they were for. The final netlist passes
+gate-level simulation, equivalence, the RTL comparison, crossings and the
+scan shift, the power check reads 102.3 mW on the workload, static IR drop
+is 1.68% on VDD and 1.78% on VSS, and drc passes. The ECO stage ran inside
+`make` for the first time and took hold at FF from -22.9 to -5.3 ps.
 
-The ECO stage of commit 27abef7 kept the wires of unchanged nets, and the
-detailed router then routed every net a second time over them (2.9 million
-markers at 60% of its first pass); it was stopped. Commit 3fd03e0 destroys
-every signal wire and routes the block again from the ECO's global route. A
-first trial of it on run K's routed block was ended by the kernel's
-out-of-memory killer (28 GB) during its detailed route, while the sign-off
-run worked beside it. A second, of commit 4ef365a (with the setup and slew
-repair), ran to its end on a copy of run K's detailed route: 1,875 hold
-buffers, 0 overflow, 0 DRC markers after a 60-minute detailed route, and on
-the flow's extraction of the finished block -25.8 ps of setup and -6.0 ps
-of hold, against -29.5 and -22.9 ps before it. That block has not been
-through the sign-off command.
+Setup misses by 53.3 ps at SS, from `disp_tvalid` through a 30-load buffer
+and 127 ps of wire. The flow's own extraction of the same block read
+-21.9 ps. The 91 slew misses lie on wires that the ECO stage routed again
+after its last repair. Clock slew (158.3 ps at TT on 57 pins) and port
+skew (76.5 ps at SS) come from the tree builder. Commit 1274e39 splits the
+slow leaves and balances the port registers in the tree stage. On run L's
+placement it brings every register clock pin under 60 ps at TT (57.3 ps at
+worst) and the port registers within 26 ps of their mean, with estimated
+parasitics. Run N carries it and was in its ECO stage when this was
+written.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -69,30 +58,32 @@ pending counts for both outcomes of the handshake; commit 6417324 does the
 same for the map gate. In both, each register loads in exactly the cycles
 it did before. Commit 971e3f8 gives each of the twelve units that take the
 core reset its own copy of the synchronizer's last stage, all loaded from
-the stage before and so changing at the same edge, clocked on its leaf
-(run E's port-skew miss of 489 ps is 62.3 ps on run K). The sign-off
-command's design, bench, coverage and mutants groups pass on that RTL.
+the stage before and so changing at the same edge, clocked on its leaf.
+The sign-off command's design, bench, coverage and mutants groups pass on
+that RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -32.1 ps WNS, -9.1 ns TNS at SS (705 endpoints, from `disp_tvalid` into `u_disp_in`); run E -105.2 ps | run K, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | -22.9 ps at FF (166 endpoints, worst at a decision SRAM address pin), -14.2 ps at SS; scan shift the same | run K, before any ECO |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 62.3 ps, clock slew 133.9 ps on 50 pins | run K |
-| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers and 0 antenna violations after detailed route (36 min 42 s on 10 threads) | run K, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | lvs passes; drc fails on 46 M9 straps over 2.0 um (131 of 651 windows drawn) | run K |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -53.3 ps WNS, -15.3 ns TNS at SS (853 endpoints, from `disp_tvalid` into `u_disp_in`); run K -32.1 ps before any ECO | run M, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | -5.3 ps at FF (7 endpoints, into a scan input of `u_traceback`), scan shift -2.4 ps at TT; run K -22.9 ps | run M, after the ECO |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 76.5 ps at SS, clock slew 158.3 ps on 57 pins | run M |
+| electrical | Liberty and SDC limits | 91 pins over 320 ps of slew at SS (worst 481.5 ps), one output at 23.93 fF over 23.04 fF | run M |
+| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (45 min on 10 threads) and after the ECO's route (40 min) | run M, runs/route.rst |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run M |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run K's routed netlist | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement, 171,162 routed (taps and fill aside) | run K |
-| outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.470 um (1.5026:1), 52.95% at the floorplan, 59% after the global-route repairs | run K, check_floorplan |
-| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run K, check_floorplan |
-| SLVT share | at most 28% of cells | 3.93% routed | run K, check_vt |
-| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced; 14 shift a pattern on the routed netlist, chains 5 and 6 fail through the unclocked registers | run K, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run K, check_slices |
-| power | on the workload | not judged on run K (the workload fails on its netlist); run E 100.4 mW | run E, runs/signoff.rst |
-| static IR drop | 2% per rail | not judged on run K; 13.1% and 12.3% on run E's earlier grid | runs/signoff.rst |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 control | 90% and 75% | sign-off mutants |
-| gate-level simulation | every run from random and all-ones starts | 12 of 24 on run K: the synthesized netlist passes, the final netlist fails every test | run K, sign-off gatesim |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run M's routed netlist | tests/deadline.sh |
+| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement, 173,977 routed (taps and fill aside); the sign-off size check passes 133,173 logic cells at its bar of 150,000 | run M |
+| outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.470 um (1.5026:1), core 304.398 x 201.150 um, 52.95% at the floorplan, 59.3% routed (23,949 um2 of cells, 12,146 um2 of macros) | run M, check_floorplan |
+| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run M, check_floorplan |
+| SLVT share | at most 28% of cells | 4.18% routed | run M, check_vt |
+| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run M, scripts/scan_shift_test |
+| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run M, check_slices |
+| power | on the workload | 102.3 mW at TT (clock 14.5 mW, leakage 1.6 mW) | run M |
+| static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% | run M |
+| coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run M, sign-off gatesim |
+| four-state | no unknown control output after reset | 1,215 samples on run M's routed netlist, 0 unknown | scripts/four_state_test |
 
 ## What is closed and what is open
 
@@ -101,45 +92,33 @@ Closed:
 - Specification, interface and integration notes (`doc/`), a bit-exact
   Python model, and the full RTL at 16 lanes, frozen at commit 364314b
   with the three changes above.
-- The testbench, coverage, mutants and gate-level simulation of the
-  synthesized netlist under the sign-off command.
+- The testbench, coverage, mutants and gate-level simulation, on the
+  synthesized and on the final netlist.
 - `make signoff` from a clean checkout builds the block through synthesis,
-  placement, the clock tree, global and detailed routing (run K, 2 hours
-  29 minutes to the detailed route on 8 and 10 threads).
-- A routed, filled and streamed block (run K) with hand-off views (LEF with
+  placement, the clock tree, global and detailed routing (run K). The
+  ECO stage has run inside `make` (run M), though not yet from a clean
+  checkout.
+- A routed, filled and streamed block (run M) with hand-off views (LEF with
   the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a session
   of its own, netlist, SDC), and a whole sign-off run on it in both modes
-  at every corner.
+  at every corner. Structure, crossings, equivalence, power, IR drop, drc
+  and lvs pass on it, as do the own checks.
 
 Open:
 
-- **The lost clock pin** of run K (above): fixed in the tree stage by
-  commit e7474e4, not yet laid out; until then the functional checks of
-  the final netlist fail.
-- **Setup** misses by 32.1 ps at SS on run K. On the routed block the worst
-  paths come from skew between the tree's branches (a `u_fit` path launched
-  at 700 ps and captured at 517 ps, decision SRAM reads launched at 709 ps
-  and captured at 583 ps) more than from logic depth, and one net of 21
-  loads takes 180 ps of wire. `repair_timing -setup` crashed on the routed
-  block (signal 11 in the global router's callback) while the routing
-  layers were set; without them, in a scratch session on run K's detailed
-  route, it took setup from -29.5 to -5.4 ps on the flow's extraction (new
-  nets without parasitics, so an estimate), and `repair_design` mended 88
-  slew misses. Commit 4ef365a puts both into the ECO stage, not yet run to
-  its end. The tree builder's `-balance_levels` changed nothing after the
-  tree on run K's placement.
-- **Hold** misses by 22.9 ps at FF before any ECO; the ECO trial of commit
-  4ef365a on run K's route left -6.0 ps on the flow's extraction, not yet
-  judged by the sign-off command.
-- **Clocks**: port skew 62.3 ps against 50 ps, and 50 clock pins over 60 ps
-  of slew at TT (worst 133.9 ps in `u_traceback`).
-- **Electrical**: 96 pins over the 320 ps slew limit at SS.
-- **drc**: the M9 straps, changed in commit fe6e671; IR drop on that grid
-  has not been measured.
-- **Power and IR** were not judged on run K; the last figures are run E's.
-- **Size**: 171,162 routed cells against the 100,000 ceiling.
-- **CI**: the last CI run (commit 27abef7) passed in 2,962 seconds against
+- **Setup** misses by 53.3 ps at SS on run M (see above).
+- **Hold** misses by 5.3 ps at FF on 7 endpoints and by 2.4 ps in scan
+  shift at TT on one.
+- **Clocks**: port skew 76.5 ps against 50 ps, and 57 clock pins over
+  60 ps of slew at TT. Commit 1274e39 treats both in the tree stage; run N
+  has not reached the sign-off command.
+- **Electrical**: 91 pins over the 320 ps slew limit at SS and one output
+  over its capacitance limit, on routes that no repair has seen.
+- **Size**: 173,977 routed cells against the 100,000 ceiling of the limits.
+- **CI**: the last CI run (commit a7f261c) passed in 3,216 seconds against
   the 20-minute aim.
+- Runs M and N reuse run L's databases under rewritten stamps; a clean
+  rebuild at the current commit has not been run.
 
 ## Tools
 
