@@ -46,8 +46,11 @@ skew (76.5 ps at SS) come from the tree builder. Commit 1274e39 splits the
 slow leaves and balances the port registers in the tree stage. On run L's
 placement it brings every register clock pin under 60 ps at TT (57.3 ps at
 worst) and the port registers within 26 ps of their mean, with estimated
-parasitics. Run N carries it and was in its ECO stage when this was
-written.
+parasitics. Run N carries it. Its block routed clean through the ECO,
+but its hold came to -54.1 ps at SS, because the ECO stage routes the
+clock nets again after timing its hold repair on their old routes (see
+[runs/route.rst](runs/route.rst)). Its sign-off run was in progress when
+this was written.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
