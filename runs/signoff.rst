@@ -1,8 +1,46 @@
 Whole sign-off run of rbd
 =========================
 
-Three whole runs of the sign-off command stand here: run M, the current
-flow with the ECO stage, run K before it, and run E, the first routed block.
+Four whole runs of the sign-off command stand here: run N, the current
+flow and tree stage, run M before it, run K, and run E, the first routed
+block.
+
+Run N
+-----
+
+Run N (``runs/route.rst``) is run L's placement at commit 1274e39, built by
+``make views`` from the tree stage on, with the pending rows of commit
+9dcc69b. ``signoff run signoff/rbd.toml -j 12 --record`` started at 10:29
+and ended at 11:54; ``runs/signoff.csv`` holds its figures. The verdict was
+``SIGNOFF OPEN``: 25 checks passed and 3 stood open, each on its pending
+row. No check failed.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -48.0 ps at SS (``disp_tvalid`` to
+                         ``u_disp_in.g_context[3].k1_q[23]``, 804 endpoints,
+                         13.7 ns); hold -54.1 ps at SS (354 endpoints),
+                         -37.7 ps at TT, -33.5 ps at FF
+clocks         open      port skew 60.8 ps at SS (12 of 1,515 over), TT and
+                         FF pass; clock slew 71.8 ps at TT on 4 pins
+electrical     open      slew: 104 pins over 320 ps at SS (worst 487.8 ps at
+                         ``_206674_/B``); capacitance passes
+power          pass      102.8 mW at TT on the workload
+ir             pass      VDD 1.68%, VSS 1.78%
+others         pass      lock, size, design, structure, bench, coverage,
+                         equiv, rtl, gatesim, mutants, drc, lvs, placement,
+                         crossings, parasitics, corners, grid, exceptions,
+                         constrained, sdc, macros, routing, goals
+=============  ========  ===================================================
+
+Against run M, the tree stage of commit 1274e39 took clock slew from 57
+pins at 158.3 ps to 4 at 71.8 ps, and port skew at SS from 76.5 to 60.8 ps
+(the twelve ``u_bnd_out`` registers moved up now arrive early). Hold got
+worse, from -5.3 to -54.1 ps, because the ECO routes the clock nets again
+after its hold repair (``runs/route.rst``). ``make check-routed`` passed
+every own check on run N's block: floorplan 44 of 44, slices 8,727 of
+8,727, SLVT 4.11%, scan shift 16 of 16 chains, four-state and deadline.
 
 Run M
 -----

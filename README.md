@@ -46,11 +46,13 @@ skew (76.5 ps at SS) come from the tree builder. Commit 1274e39 splits the
 slow leaves and balances the port registers in the tree stage. On run L's
 placement it brings every register clock pin under 60 ps at TT (57.3 ps at
 worst) and the port registers within 26 ps of their mean, with estimated
-parasitics. Run N carries it. Its block routed clean through the ECO,
-but its hold came to -54.1 ps at SS, because the ECO stage routes the
-clock nets again after timing its hold repair on their old routes (see
-[runs/route.rst](runs/route.rst)). Its sign-off run was in progress when
-this was written.
+parasitics. Run N carries it, and its whole sign-off run read
+`SIGNOFF OPEN`: 25 checks pass and slack, clocks and electrical stand open
+on their pending rows. Clock slew fell to 4 pins at 71.8 ps and port skew
+at SS to 60.8 ps, but hold came to -54.1 ps at SS, because the ECO stage
+routes the clock nets again after timing its hold repair on their old
+routes (see [runs/signoff.rst](runs/signoff.rst)). The table keeps run M's
+figures where run N's are not given.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -113,8 +115,10 @@ Open:
 - **Hold** misses by 5.3 ps at FF on 7 endpoints and by 2.4 ps in scan
   shift at TT on one.
 - **Clocks**: port skew 76.5 ps against 50 ps, and 57 clock pins over
-  60 ps of slew at TT. Commit 1274e39 treats both in the tree stage; run N
-  has not reached the sign-off command.
+  60 ps of slew at TT on run M; run N (commit 1274e39) 60.8 ps and 4 pins
+  at 71.8 ps.
+- **Hold on run N**: -54.1 ps at SS, from the clock nets that the ECO
+  stage routes again after its hold repair.
 - **Electrical**: 91 pins over the 320 ps slew limit at SS and one output
   over its capacitance limit, on routes that no repair has seen.
 - **Size**: 173,977 routed cells against the 100,000 ceiling of the limits.
