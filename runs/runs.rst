@@ -220,12 +220,12 @@ detail; its figures after routing come from the sign-off run.
      - 0
      - 0 router markers; sign-off drc passes
      - 36,094 with macros (59.3%)
-   * - run N, run L's placement at 1274e39, split leaves and balanced ports (route.rst)
-     - ECO running when recorded
-     - 172,393 at global route
-     - -38.7 detailed route, own extraction (-22.7 at global route)
-     - -811 detailed route
-     - -47.8 ps before the ECO
+   * - run N, run L's placement at 1274e39, split leaves and balanced ports (route.rst, signoff.rst)
+     - ECO, finish, views, whole sign-off run (SIGNOFF OPEN)
+     - 176,656 routed
+     - -48.0 (sign-off, SS); -26.5 on the flow's extraction
+     - -13,730 (sign-off)
+     - -54.1 ps at SS (sign-off)
      - 0
-     - 0 router markers
-     - not recorded
+     - 0 router markers; sign-off drc passes
+     - 36,285 with macros (59.6%)
