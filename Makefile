@@ -24,7 +24,7 @@ common_inputs := flow/rbd/setup.tcl flow/lib/common.tcl
 floorplan_inputs := $(common_inputs) flow/lib/floorplan.tcl flow/rbd/floorplan.tcl flow/rbd/pdn.tcl $(FLOW_NETLIST)
 global_place_inputs := $(common_inputs) flow/lib/global_place.tcl flow/lib/congestion.tcl flow/rbd/slices.tcl $(FLOW_SDC)
 place_inputs := $(common_inputs) flow/lib/place.tcl flow/scan_stitch.tcl build/synth/rbd.sync_flops flow/lib/report.tcl $(FLOW_SDC)
-cts_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/cts.tcl flow/rbd/clock.tcl $(FLOW_SDC)
+cts_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/cts.tcl flow/rbd/clock.tcl flow/rbd/clock_procs.tcl $(FLOW_SDC)
 global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/lib/route.tcl $(FLOW_SDC)
 route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl
 eco_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/rbd/eco.tcl $(FLOW_SDC)
@@ -171,7 +171,15 @@ SIGNOFF_RECORD ?= --record
 .PHONY: test test-model test-function test-deadline test-four-state test-flow check-placed check-routed \
   test-four-state-routed test-deadline-routed
 
-test: test-model test-function test-deadline test-four-state test-flow
+# The flow's checks run beside the others, each line marked, because synthesis and placement take most of the time.
+test:
+	@mkdir -p build
+	( $(MAKE) --no-print-directory test-flow 2>&1 | sed -u 's/^/flow | /' ) & flow=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory test-model test-function test-deadline test-four-state || status=1; \
+	wait $$flow || { echo "make test: test-flow failed"; status=1; }; \
+	test $$status -eq 0 && echo "make test: all tests passed"; \
+	exit $$status
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py

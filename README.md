@@ -143,10 +143,11 @@ make test
 
 It runs the model's tests, checks that the committed cases match the
 model, runs `signoff run signoff/rbd.toml --only lock,design,bench,coverage,mutants`,
-the deadline test and the four-state simulation, then synthesizes and
-places the block, runs the floorplan, slice and Vt checks on the placed
-database, and `signoff run --early` on it. `.ci/run` installs what it needs
-and runs this command.
+the deadline test and the four-state simulation. Beside them, with its
+lines marked `flow |`, it synthesizes and places the block, runs the
+floorplan, slice and Vt checks on the placed database, and
+`signoff run --early` on it. `.ci/run` installs what it needs and runs
+this command.
 
 ## Building
 
