@@ -4,7 +4,7 @@ source flow/lib/closure.tcl
 
 # read the routed block after its timing ECO
 # FLOW_FINISH_FROM names another stage, such as 5_2_route for a block measured before its ECO.
-set start_stage [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_3_eco"}]
+set start_stage [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_4_eco"}]
 read_stage_corners $start_stage {SS FF TT}
 
 # fill every row
@@ -37,6 +37,8 @@ write_spef $build_dir/final.spef
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build_dir/final.spef
 }
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 report_parasitic_annotation
 report_stage_timing "routed"
 report_clock_skew -digits 1

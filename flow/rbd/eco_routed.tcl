@@ -1,0 +1,353 @@
+# rbd ECO on the routed wires
+
+# The first round (eco.tcl) repairs on the route stage's wires and then routes every net again, the clock nets
+# included, so its repairs were timed on routes that no longer stand. On run N that round ended at -54.1 ps of
+# hold at SS (the clock of u_ground arrived 35 ps later than on the wires it was repaired on) and 104 slew
+# misses on new wires. This round times the block as routed, repairs clock slew, port skew, slew, setup and
+# hold there, routes the changed nets globally, and routes the block in detail from the guides, so that the
+# other nets, the clock trees among them, follow the routes that were timed.
+source flow/lib/common.tcl
+source flow/lib/closure.tcl
+source flow/rbd/clock_procs.tcl
+
+# read the routed block at every corner that sign-off times
+read_stage_corners 5_3_eco {SS FF TT}
+release_port_buffers
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+# The routing layers are set only after the repairs, as in the first round: with them set, a resize on the
+# routed block crashed in the global router's callback (run K).
+set_cell_limits
+
+# extract the routed wires and read them at each corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_eco_start.spef
+foreach corner {SS FF TT} {
+  read_spef -corner $corner $build_dir/5_4_eco_start.spef
+}
+report_parasitic_annotation
+
+# read the SDC again on the extracted wires
+# The port budgets count from the registers' mean clock arrival when the SDC is read. Read before the
+# extraction, they came 20 ps short of sign-off's on run N (setup -26.5 ps against -48.0).
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_stage_timing "routed, before the round"
+
+# note the nets and cells before the repairs
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set block [ord::get_db_block]
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+# Fixed cells count too: the 8,727 slice registers are fixed, and counted as new their nets, clock leaves
+# among them, would be routed again.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+}
+
+# the worst register clock-pin slew of each clock net, in ps, over the corners read
+proc clock_net_slews {} {
+  set slews {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_register_clock $iterm]} continue
+      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max])}]
+    }
+    if {$worst > 0.0} {
+      dict set slews [$net getName] $worst
+    }
+  }
+  return $slews
+}
+
+# speed up the slow clock leaves
+# Sign-off allows 60 ps of clock slew at TT. On run N four register pins were over it on routed wires
+# (71.8 ps at u_disp_in.tag_q[1], three of u_decision.g_line[0] at 60.1 to 60.3 ps) after every leaf had been
+# under 57.3 ps on the tree stage's estimate. A buffer-driven leaf over the threshold gets the next larger
+# clock buffer; one already driven by the largest is split into clusters with buffers of their own.
+proc repair_clock_slew {threshold_ps span_um} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set resized 0
+  set split 0
+  dict for {name worst} [clock_net_slews] {
+    if {$worst <= $threshold_ps} continue
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    set index [lsearch $sizes $master]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      set larger [lindex $sizes [expr {$index + 1}]]
+      $driver swapMaster [$db findMaster $larger]
+      puts [format "FLOW clock net %s at %.1f ps: %s from %s to %s" $name $worst [$driver getName] $master $larger]
+      incr resized
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_register_clock $iterm]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set clusters [split_clusters $sinks $span_um]
+    if {[llength $clusters] == 1 && [llength $sinks] > 1} {
+      set singles [split_clusters $sinks 0]
+      set half [expr {[llength $singles] / 2}]
+      set clusters [list [concat {*}[lrange $singles 0 [expr {$half - 1}]]] [concat {*}[lrange $singles $half end]]]
+    }
+    foreach cluster $clusters {
+      set index [incr ::split_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clkbuf_eco_split_$index"]
+      set leaf [odb::dbNet_create $block "clknet_eco_split_$index"]
+      $leaf setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "FLOW clock net %s at %.1f ps, driven by %s: split into %d clusters" $name $worst $master [llength $clusters]]
+    incr split
+  }
+  puts "FLOW clock slew over $threshold_ps ps: $resized drivers resized, $split nets split"
+}
+
+# delay the earliest port registers
+# Sign-off holds each port register's clock arrival within 50 ps of their mean at every corner. On run N at SS
+# twelve registers of u_bnd_out came 61 ps early (u_bnd_out.count[3] at 549.1 ps against a mean of 610.0)
+# once the first round had routed the clock nets again. The early registers of a leaf get a buffer of their
+# own, fed from that leaf, which delays them and nothing else.
+proc delay_early_port_registers {early_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set registers [port_registers]
+  set arrivals {}
+  foreach name $registers {
+    dict set arrivals $name [get_property [get_pins "$name/CLK"] arrival_max_rise]
+  }
+  set average [average_of [dict values $arrivals]]
+  set leaves {}
+  dict for {name arrival} $arrivals {
+    if {$arrival < $average - $early_ps} {
+      dict lappend leaves [[[[$block findInst $name] findITerm CLK] getNet] getName] $name
+    }
+  }
+  set added 0
+  dict for {leaf names} $leaves {
+    set net [$block findNet $leaf]
+    set buffer [odb::dbInst_create $block $master "clkbuf_eco_port_[incr added]"]
+    set delayed [odb::dbNet_create $block "clknet_eco_port_$added"]
+    $delayed setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      set iterm [[$block findInst $name] findITerm CLK]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "FLOW %d port registers on %s more than %.0f ps before the mean of %.1f ps at SS: clkbuf_eco_port_%d added" \
+      [llength $names] $leaf $early_ps $average $added]
+  }
+  puts "FLOW [llength $registers] port registers, mean clock arrival [format %.1f $average] ps at SS: $added delay buffers added"
+}
+
+# remove the buffers that only add delay on failing setup paths
+# Earlier setup repairs left runs of single-load buffers on the disp_tvalid tree. On run N the worst path
+# held four BUFx6f in a row (rebuffer23872 to rebuffer23796), each under 2.4 fF of load and 16 ps of delay,
+# and the repairs here cannot rebuffer (RSZ-0075), having no estimate for new wires. A buffer goes when its
+# driver is a buffer, each of its nets has one load, and both nets together span under span_um.
+proc remove_delay_buffers {paths span_um} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![string match BUF* [get_property $cell ref_name]] || [regexp {^(hold|input|output|clkbuf)} $name]} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL" || [dict exists $names [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$output getITerms]] != 2
+          || [llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} continue
+      set driver [net_driver $input]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set load ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} { set load $iterm }
+      }
+      lassign [[$driver findITerm Y] getAvgXY] found x1 y1
+      lassign [[$inst findITerm A] getAvgXY] found x2 y2
+      lassign [$load getAvgXY] found x3 y3
+      if {abs($x2 - $x1) + abs($y2 - $y1) + abs($x3 - $x2) + abs($y3 - $y2) < $span_um * 1000} {
+        dict set names [$inst getName] $name
+      }
+    }
+  }
+  set removed [dict values $names]
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "FLOW [llength $removed] delay buffers removed from failing setup paths"
+}
+
+# repair the clocks first, so that the timing repairs see the clock arrivals that stand
+repair_clock_slew 56.0 30
+delay_early_port_registers 40.0
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_stage_timing "after the clock repairs"
+
+# repair slew and setup on the extracted wires
+# New nets have no parasitics until they are routed, so the figures after them are estimates.
+remove_delay_buffers 1000 8
+report_stage_timing "after removing delay buffers"
+repair_design
+report_stage_timing "after repair_design"
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -max_passes 100
+swap_failing_paths_to_slvt 2
+report_stage_timing "after setup repair"
+
+# repair hold in function and in scan shift, with the delay cells freed
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+time_port_hold
+isolate_scan_inputs scan_hold_eco_routed
+repair_timing -hold -hold_margin 12
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 12
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_dont_use $delay_cells
+report_stage_timing "after hold repair"
+
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [lindex [dict get $masters_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_slices
+
+# find the nets whose pins changed: on a new, moved or resized cell, or with a pin more or fewer
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    dict set touched $name 1
+  }
+}
+puts "FLOW [dict size $touched] nets changed by the round"
+
+# route the changed nets again globally, then every net in detail from the guides
+# The global router marks a net for its incremental pass when a pin joins it, so each changed net's pins are
+# joined again once the pass has started, and only those nets get new guides. The detailed router routes every
+# net that has a guide, over any wires that it has: on a trial of this round that kept the other wires it had
+# 4.2 million markers at 60% of its first pass, at 41.5 GB, and was stopped. So every signal wire is destroyed,
+# and the other nets, the clock trees among them, are routed again from their old guides, which keeps them
+# near their timed routes. The first round's full global route had moved the clock of u_ground by 35 ps.
+set_implementation_limits
+global_route -start_incremental
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "FLOW [dict size $touched] changed nets routed globally again, wires of $destroyed nets destroyed"
+
+if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
+  set_thread_count $::env(FLOW_ROUTE_THREADS)
+}
+
+# A pin without an access point (DRT-1231) can stop the router on nets that were not touched, so the wires
+# of the nets it names are destroyed as well and the router runs once more.
+set route_command {detailed_route -output_drc $build_dir/5_4_eco_drc.rpt -verbose 1}
+if {[catch $route_command message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  set stuck [lsort -unique [regexp -all -inline -- {net ([^ ,]+)} $message]]
+  foreach {match name} $stuck {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FLOW DRT-1231: wires of [expr {[llength $stuck] / 2}] more nets destroyed"
+  eval $route_command
+}
+check_antennas -report_file $build_dir/5_4_antenna.rpt
+set markers 0
+if {[file exists $build_dir/5_4_eco_drc.rpt]} {
+  set input [open $build_dir/5_4_eco_drc.rpt]
+  foreach line [split [read $input] "\n"] {
+    if {[string match "*violation type*" $line]} { incr markers }
+  }
+  close $input
+}
+puts "FLOW routed ECO detailed route: $markers DRC markers"
+
+write_stage 5_4_eco

@@ -158,7 +158,7 @@ this command.
 | `make check-placed` | floorplan, slice and Vt checks |
 | `make picture` | `runs/place.png` (`PICTURE_DB`, `PICTURE_OUT` for another database) |
 | `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
-| `make route`, `eco`, `finish`, `views` | detailed route, hold ECO (`5_3_eco.odb`), `final.odb` and `final.gds`, hand-off views |
+| `make route`, `eco`, `finish`, `views` | detailed route, the two ECO rounds (`5_3_eco.odb`, then `5_4_eco.odb` on the routed wires), `final.odb` and `final.gds`, hand-off views |
 | `make check-routed` | floorplan, slice, Vt, scan shift, four-state and deadline checks on the routed database |
 | `make signoff` | the whole rebuild, the sign-off command and the own checks |
 
