@@ -11,7 +11,10 @@ source flow/lib/closure.tcl
 source flow/rbd/clock_procs.tcl
 
 # read the routed block at every corner that sign-off times
-read_stage_corners 5_3_eco {SS FF TT}
+# FLOW_ECO_FROM and FLOW_ECO_TO name other stages, for a further round on this round's result.
+set from_stage [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "5_3_eco"}]
+set to_stage [expr {[info exists ::env(FLOW_ECO_TO)] ? $::env(FLOW_ECO_TO) : "5_4_eco"}]
+read_stage_corners $from_stage {SS FF TT}
 release_port_buffers
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -22,9 +25,9 @@ set_cell_limits
 
 # extract the routed wires and read them at each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_eco_start.spef
+write_spef $build_dir/${to_stage}_start.spef
 foreach corner {SS FF TT} {
-  read_spef -corner $corner $build_dir/5_4_eco_start.spef
+  read_spef -corner $corner $build_dir/${to_stage}_start.spef
 }
 report_parasitic_annotation
 
@@ -73,7 +76,8 @@ proc clock_net_slews {} {
 # Sign-off allows 60 ps of clock slew at TT. On run N four register pins were over it on routed wires
 # (71.8 ps at u_disp_in.tag_q[1], three of u_decision.g_line[0] at 60.1 to 60.3 ps) after every leaf had been
 # under 57.3 ps on the tree stage's estimate. A buffer-driven leaf over the threshold gets the next larger
-# clock buffer; one already driven by the largest is split into clusters with buffers of their own.
+# clock buffer; one already driven by the largest is split into clusters with buffers of their own. On run O
+# the upsized driver of the level-4 net that also clocks u_disp_in.tag_q[1] left that pin at 74.0 ps.
 proc repair_clock_slew {threshold_ps span_um} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -87,7 +91,12 @@ proc repair_clock_slew {threshold_ps span_um} {
     if {$driver eq ""} continue
     set master [[$driver getMaster] getName]
     set index [lsearch $sizes $master]
-    if {$index >= 0 && $index < [llength $sizes] - 1} {
+    # A register hung on a trunk net, beside the buffers that it drives, gets a buffer of its own instead.
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![is_register_clock $iterm]} { set trunk 1 }
+    }
+    if {!$trunk && $index >= 0 && $index < [llength $sizes] - 1} {
       set larger [lindex $sizes [expr {$index + 1}]]
       $driver swapMaster [$db findMaster $larger]
       puts [format "FLOW clock net %s at %.1f ps: %s from %s to %s" $name $worst [$driver getName] $master $larger]
@@ -230,7 +239,9 @@ report_stage_timing "after the clock repairs"
 # New nets have no parasitics until they are routed, so the figures after them are estimates.
 remove_delay_buffers 1000 8
 report_stage_timing "after removing delay buffers"
-repair_design
+# The 10% slew margin allows for the drift of the routes: run O, repaired without one, had 50 pins over the
+# limit once routed again.
+repair_design -slew_margin 10
 report_stage_timing "after repair_design"
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -max_passes 100
 swap_failing_paths_to_slvt 2
@@ -241,9 +252,12 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB
 unset_dont_use $delay_cells
 time_port_hold
 isolate_scan_inputs scan_hold_eco_routed
-repair_timing -hold -hold_margin 12
+# The margin of 20 ps allows for the drift of the routes: on run O, repaired to 12 ps, the endpoints into
+# u_ground read down to -14.3 ps once the block was routed again.
+set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 20}]
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
 report_stage_timing "after hold repair"
@@ -307,6 +321,48 @@ dict for {name _} $touched {
   }
 }
 global_route -end_incremental
+
+# give guides to the changed nets that the incremental pass left without any
+# On run O the pass gave none to 3,135 new nets, the hold buffers' among them, which the detailed router then
+# left unrouted without a marker, and sign-off's lvs found them open. Each such net gets a guide over the
+# bounding box of its pins, widened to whole routing cells, on M2 and M3, and one on M1 at each pin.
+set grid [$block getGCellGrid]
+set cell_x [lindex [$grid getGridX] 1]
+set cell_y [lindex [$grid getGridY] 1]
+set tech [[ord::get_db] getTech]
+set guided 0
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x1 [expr {[tcl::mathfunc::min {*}$xs] / $cell_x * $cell_x}]
+  set y1 [expr {[tcl::mathfunc::min {*}$ys] / $cell_y * $cell_y}]
+  set x2 [expr {([tcl::mathfunc::max {*}$xs] / $cell_x + 1) * $cell_x}]
+  set y2 [expr {([tcl::mathfunc::max {*}$ys] / $cell_y + 1) * $cell_y}]
+  foreach layer_name {M2 M3} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+  set layer [$tech findLayer M1]
+  foreach x $xs y $ys {
+    set pin_x [expr {$x / $cell_x * $cell_x}]
+    set pin_y [expr {$y / $cell_y * $cell_y}]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $pin_x $pin_y [expr {$pin_x + $cell_x}] [expr {$pin_y + $cell_y}]] 0
+  }
+  incr guided
+}
+puts "FLOW $guided changed nets given guides over their pins"
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -324,7 +380,7 @@ if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
 
 # A pin without an access point (DRT-1231) can stop the router on nets that were not touched, so the wires
 # of the nets it names are destroyed as well and the router runs once more.
-set route_command {detailed_route -output_drc $build_dir/5_4_eco_drc.rpt -verbose 1}
+set route_command {detailed_route -output_drc $build_dir/${to_stage}_drc.rpt -verbose 1}
 if {[catch $route_command message]} {
   if {![string match "*DRT-1231*" $message]} {
     error $message
@@ -339,10 +395,10 @@ if {[catch $route_command message]} {
   puts "FLOW DRT-1231: wires of [expr {[llength $stuck] / 2}] more nets destroyed"
   eval $route_command
 }
-check_antennas -report_file $build_dir/5_4_antenna.rpt
+check_antennas -report_file $build_dir/${to_stage}_antenna.rpt
 set markers 0
-if {[file exists $build_dir/5_4_eco_drc.rpt]} {
-  set input [open $build_dir/5_4_eco_drc.rpt]
+if {[file exists $build_dir/${to_stage}_drc.rpt]} {
+  set input [open $build_dir/${to_stage}_drc.rpt]
   foreach line [split [read $input] "\n"] {
     if {[string match "*violation type*" $line]} { incr markers }
   }
@@ -350,4 +406,16 @@ if {[file exists $build_dir/5_4_eco_drc.rpt]} {
 }
 puts "FLOW routed ECO detailed route: $markers DRC markers"
 
-write_stage 5_4_eco
+# stop on any net that the router left without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "FLOW [llength $unrouted] nets left unrouted, among them [lrange $unrouted 0 4]"
+}
+
+write_stage $to_stage
