@@ -229,3 +229,12 @@ detail; its figures after routing come from the sign-off run.
      - 0
      - 0 router markers; sign-off drc passes
      - 36,285 with macros (59.6%)
+   * - run O, run N's first ECO round at 2bd2b1d, ECO round on the routed wires (route.rst)
+     - second ECO round, finish, views; sign-off stopped at lvs (3,135 nets open)
+     - 179,787 routed
+     - -23.6 on the flow's extraction, open nets without wires
+     - -1,104 (flow)
+     - -14.3 ps at FF (flow)
+     - 0 (incremental)
+     - 0 router markers; sign-off lvs 3,135 opens
+     - not recorded
