@@ -252,9 +252,9 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB
 unset_dont_use $delay_cells
 time_port_hold
 isolate_scan_inputs scan_hold_eco_routed
-# The margin of 20 ps allows for the drift of the routes: on run O, repaired to 12 ps, the endpoints into
-# u_ground read down to -14.3 ps once the block was routed again.
-set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 20}]
+# A wider margin costs setup: at 20 ps, run O2 took 14,338 hold buffers against run O's 2,768 at 12 ps, and
+# read -78.7 ps of setup once routed, against -23.6 ps.
+set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 12}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
