@@ -11,7 +11,7 @@ AHB-Lite with an interrupt. The block is flat on ASAP7 at 1.0 GHz (SS,
 
 ![routed rbd](runs/route.png)
 
-The picture is the routed block of run M: the residual-strip macros in the
+The picture is the routed block of run O2: the residual-strip macros in the
 west column, the path-cost and fourth strip macro east of the lane spine,
 the decision macros in two facing pairs, and the main units' cells
 highlighted, with the lane-slice registers as columns in the spine.
@@ -19,40 +19,36 @@ highlighted, with the lane-slice registers as columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run M, commit a7f261c routed from run L's global route
-through the ECO stage, the finish and the hand-off views (see
-[runs/route.rst](runs/route.rst) for how its earlier stages were reused).
-The verdict was SIGNOFF FAIL: 16 checks pass, 3 stand open (slack, clocks,
-electrical), and 9 failed only on their pending rows, which run K's misses
-had left and which nothing failed under any more (structure, crossings,
-equiv, rtl, gatesim, constrained, power, ir, drc). Those rows are removed
-from `signoff/pending`. The 3 open checks stand there with their figures,
-and the own checks on run M's routed database all pass. Figures in the
-table come from run M in [runs/signoff.rst](runs/signoff.rst) unless the
-row names another run.
+command is on run N (commit 1274e39, built from run L's placement under
+rewritten stamps, see [runs/route.rst](runs/route.rst)). It read
+`SIGNOFF OPEN`: 25 checks pass, and slack, clocks and electrical stand
+open on their rows in `signoff/pending`. The own checks on run N's routed
+database all pass. Figures in the table come from run N in
+[runs/signoff.rst](runs/signoff.rst) unless the row names another run.
 
-The reconnected clock pin (commit e7474e4) and the 1.9 um M9 straps
-(commit fe6e671) did what they were for. The final netlist passes
-gate-level simulation, equivalence, the RTL comparison, crossings and the
-scan shift, the power check reads 102.3 mW on the workload, static IR drop
-is 1.68% on VDD and 1.78% on VSS, and drc passes. The ECO stage ran inside
-`make` for the first time and took hold at FF from -22.9 to -5.3 ps.
+On run N, setup misses by 48.0 ps at SS, from `disp_tvalid` into the
+context registers of `u_disp_in`. Hold misses by 54.1 ps at SS, because the
+first ECO round routes every net again, the clock nets included, after
+timing its hold repair on the old routes. Port skew is 60.8 ps at SS
+against 50, four register clock pins are over 60 ps of slew at TT (71.8 ps
+at worst), and 104 pins are over the 320 ps slew limit at SS.
 
-Setup misses by 53.3 ps at SS, from `disp_tvalid` through a 30-load buffer
-and 127 ps of wire. The flow's own extraction of the same block read
--21.9 ps. The 91 slew misses lie on wires that the ECO stage routed again
-after its last repair. Clock slew (158.3 ps at TT on 57 pins) and port
-skew (76.5 ps at SS) come from the tree builder. Commit 1274e39 splits the
-slow leaves and balances the port registers in the tree stage. On run L's
-placement it brings every register clock pin under 60 ps at TT (57.3 ps at
-worst) and the port registers within 26 ps of their mean, with estimated
-parasitics. Run N carries it, and its whole sign-off run read
-`SIGNOFF OPEN`: 25 checks pass and slack, clocks and electrical stand open
-on their pending rows. Clock slew fell to 4 pins at 71.8 ps and port skew
-at SS to 60.8 ps, but hold came to -54.1 ps at SS, because the ECO stage
-routes the clock nets again after timing its hold repair on their old
-routes (see [runs/signoff.rst](runs/signoff.rst)). The table keeps run M's
-figures where run N's are not given.
+Commit 2bd2b1d adds a second ECO round (`5_4_eco`), which times the
+routed block on its own extraction and repairs clock slew, port skew,
+slew, setup and hold there, then routes the changed nets globally and the
+block in detail from the guides. The stages now read the SDC again after
+the SPEF, because the port budgets count from the clock arrivals when it
+is read, and read before the extraction they came 20 ps short of
+sign-off's. On run N's first round the new round's run O read setup
+-23.6 ps and hold -14.3 ps, but the incremental global route had left
+3,135 new nets without guides, the detailed router skipped them, and the
+sign-off run stopped at lvs with those nets open. Commit 794dea1 guides
+such nets and stops the stage on any unrouted net. Its run O2 (hold
+margin 20 ps) routed every net with no marker, and read -78.7 ps of
+setup, -11.2 ps of hold and 45 slew misses, with 14,338 hold buffers.
+Commit db843aa sets the margin back to 12 ps, which has not been run with
+the other changes. Run O2's whole sign-off run was running when this
+README was written; see [runs/route.rst](runs/route.rst) for both runs.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -69,15 +65,15 @@ that RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -53.3 ps WNS, -15.3 ns TNS at SS (853 endpoints, from `disp_tvalid` into `u_disp_in`); run K -32.1 ps before any ECO | run M, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | -5.3 ps at FF (7 endpoints, into a scan input of `u_traceback`), scan shift -2.4 ps at TT; run K -22.9 ps | run M, after the ECO |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 76.5 ps at SS, clock slew 158.3 ps on 57 pins | run M |
-| electrical | Liberty and SDC limits | 91 pins over 320 ps of slew at SS (worst 481.5 ps), one output at 23.93 fF over 23.04 fF | run M |
-| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (45 min on 10 threads) and after the ECO's route (40 min) | run M, runs/route.rst |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -48.0 ps WNS, -13.7 ns TNS at SS (804 endpoints, from `disp_tvalid` into `u_disp_in`); run O2 -78.7 ps on the flow's extraction | run N, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | -54.1 ps at SS (354 endpoints, `u_disp_in` into `u_ground`), -37.7 ps at TT, -33.5 ps at FF; run O2 -11.2 ps on the flow's extraction | run N, after the first ECO round |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 60.8 ps at SS (12 of 1,515 port registers over), clock slew 71.8 ps at worst on 4 pins | run N |
+| electrical | Liberty and SDC limits | 104 pins over 320 ps of slew at SS (worst 487.8 ps), no capacitance miss; run O2 45 pins on the flow's extraction | run N |
+| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O2, 42 min) | runs N and O2, runs/route.rst |
 | DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run M |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
 | deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run M's routed netlist | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement, 173,977 routed (taps and fill aside); the sign-off size check passes 133,173 logic cells at its bar of 150,000 | run M |
+| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement, 176,656 routed on run N and 191,419 on run O2 (taps and fill aside); the sign-off size check passes logic cells at its bar of 150,000 | runs N and O2 |
 | outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.470 um (1.5026:1), core 304.398 x 201.150 um, 52.95% at the floorplan, 59.3% routed (23,949 um2 of cells, 12,146 um2 of macros) | run M, check_floorplan |
 | NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run M, check_floorplan |
 | SLVT share | at most 28% of cells | 4.18% routed | run M, check_vt |
@@ -101,8 +97,8 @@ Closed:
   synthesized and on the final netlist.
 - `make signoff` from a clean checkout builds the block through synthesis,
   placement, the clock tree, global and detailed routing (run K). The
-  ECO stage has run inside `make` (run M), though not yet from a clean
-  checkout.
+  ECO rounds have run inside `make` (runs M, N and O2), though not yet
+  from a clean checkout.
 - A routed, filled and streamed block (run M) with hand-off views (LEF with
   the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a session
   of its own, netlist, SDC), and a whole sign-off run on it in both modes
@@ -111,21 +107,24 @@ Closed:
 
 Open:
 
-- **Setup** misses by 53.3 ps at SS on run M (see above).
-- **Hold** misses by 5.3 ps at FF on 7 endpoints and by 2.4 ps in scan
-  shift at TT on one.
-- **Clocks**: port skew 76.5 ps against 50 ps, and 57 clock pins over
-  60 ps of slew at TT on run M; run N (commit 1274e39) 60.8 ps and 4 pins
-  at 71.8 ps.
-- **Hold on run N**: -54.1 ps at SS, from the clock nets that the ECO
-  stage routes again after its hold repair.
-- **Electrical**: 91 pins over the 320 ps slew limit at SS and one output
-  over its capacitance limit, on routes that no repair has seen.
-- **Size**: 173,977 routed cells against the 100,000 ceiling of the limits.
-- **CI**: the last CI run (commit a7f261c) passed in 3,216 seconds against
-  the 20-minute aim.
-- Runs M and N reuse run L's databases under rewritten stamps; a clean
-  rebuild at the current commit has not been run.
+- **Setup** misses by 48.0 ps at SS on run N, on paths from `disp_tvalid`
+  into `u_disp_in`; run O2 reads -78.7 ps on the flow's extraction.
+- **Hold** misses by 54.1 ps at SS on run N; run O2 reads -11.2 ps.
+- **Clocks**: port skew 60.8 ps against 50 ps, and 4 clock pins over 60 ps
+  of slew at TT, on run N.
+- **Electrical**: 104 pins over the 320 ps slew limit at SS on run N; run
+  O2 reads 45.
+- Each ECO round routes every net again, so its repairs are timed on
+  routes that then change. No way was found to keep the unchanged nets'
+  wires through the detailed router.
+- **Size**: 176,656 routed cells on run N and 191,419 on run O2, against
+  the 100,000 ceiling of the limits.
+- **CI**: the last CI run passed in 2,753 seconds against the 20-minute
+  aim. Commit 5c3379f runs the flow's checks beside the function tests,
+  which took 10 minutes on 4 jobs here.
+- Runs M to O2 reuse earlier runs' databases under rewritten stamps; a
+  clean rebuild at the current commit has not been run, and no run has
+  yet used commit db843aa's ECO round.
 
 ## Tools
 
