@@ -325,7 +325,8 @@ global_route -end_incremental
 # give guides to the changed nets that the incremental pass left without any
 # On run O the pass gave none to 3,135 new nets, the hold buffers' among them, which the detailed router then
 # left unrouted without a marker, and sign-off's lvs found them open. Each such net gets a guide over the
-# bounding box of its pins, widened to whole routing cells, on M2 and M3, and one on M1 at each pin.
+# bounding box of its pins, widened to whole routing cells, on M2 to M5, and one on M1 at each pin. On run O2
+# guides on M2 and M3 alone held a 29-load slew buffer's net to those layers, and its wire took 148.8 ps.
 set grid [$block getGCellGrid]
 set cell_x [lindex [$grid getGridX] 1]
 set cell_y [lindex [$grid getGridY] 1]
@@ -350,7 +351,7 @@ dict for {name _} $touched {
   set y1 [expr {[tcl::mathfunc::min {*}$ys] / $cell_y * $cell_y}]
   set x2 [expr {([tcl::mathfunc::max {*}$xs] / $cell_x + 1) * $cell_x}]
   set y2 [expr {([tcl::mathfunc::max {*}$ys] / $cell_y + 1) * $cell_y}]
-  foreach layer_name {M2 M3} {
+  foreach layer_name {M2 M3 M4 M5} {
     set layer [$tech findLayer $layer_name]
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
   }
