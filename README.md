@@ -46,8 +46,10 @@ sign-off run stopped at lvs with those nets open. Commit 794dea1 guides
 such nets and stops the stage on any unrouted net. Its run O2 (hold
 margin 20 ps) routed every net with no marker, and read -78.7 ps of
 setup, -11.2 ps of hold and 45 slew misses, with 14,338 hold buffers.
-Commit db843aa sets the margin back to 12 ps, which has not been run with
-the other changes. Run O2's whole sign-off run was running when this
+Its worst path passes a slew buffer whose new net was guided on M2 and M3
+only (148.8 ps of wire), and 207 of 383 failing paths pass a hold buffer.
+Commits db843aa and 72968a8 set the margin back to 12 ps and guide such
+nets on M2 to M5; neither has been run. Run O2's whole sign-off run was running when this
 README was written; see [runs/route.rst](runs/route.rst) for both runs.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
@@ -124,7 +126,8 @@ Open:
   which took 10 minutes on 4 jobs here.
 - Runs M to O2 reuse earlier runs' databases under rewritten stamps; a
   clean rebuild at the current commit has not been run, and no run has
-  yet used commit db843aa's ECO round.
+  yet used the ECO round of commits db843aa (hold margin 12 ps) and
+  72968a8 (box guides on M2 to M5).
 
 ## Tools
 
