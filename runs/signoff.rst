@@ -1,9 +1,45 @@
 Whole sign-off run of rbd
 =========================
 
-Four whole runs of the sign-off command stand here: run N, the current
-flow and tree stage, run M before it, run K, and run E, the first routed
-block.
+Whole runs of the sign-off command stand here: run O2, the first after
+the ECO round on the routed wires, run N, run M, run K, and run E, the
+first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run O2
+------
+
+Run O2 (``runs/route.rst``) is run N's first ECO round carried through the
+round on the routed wires at commit 794dea1. ``signoff run signoff/rbd.toml
+-j 12 --record`` started at 20:42 in the clone, with the pending rows of
+that commit. By 22:17, 26 checks had reported.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -79.1 ps at SS (``disp_tvalid`` to
+                         ``u_disp_in.shift_table_q[21]``, 383 endpoints,
+                         9.6 ns); hold -11.2 ps at FF (4 endpoints into
+                         ``u_ground``), SS and TT pass
+clocks         fail      every item passes (port skew and clock slew at
+                         every corner); it fails only on its pending row,
+                         which nothing fails under any more
+electrical     open      slew: 18 pins over 320 ps at SS (worst 421.1 ps at
+                         ``_204503_/B``), 15 at TT, 30 at FF; capacitance
+                         passes
+lvs            pass      every net connected (run O had 3,135 open)
+others         pass      lock, size, design, structure, bench, coverage,
+                         placement, equiv, gatesim, mutants, crossings, rtl,
+                         drc, grid, parasitics, corners, power, constrained,
+                         exceptions, sdc, macros, ir
+=============  ========  ===================================================
+
+Against run N, hold at SS went from -54.1 ps to a pass, port skew and
+clock slew pass, and the slew misses fell from 104 to 18. Setup got worse,
+from -48.0 to -79.1 ps: the worst path passes a slew buffer's net that
+the round guided on M2 and M3 only (148.8 ps of wire), and many failing
+paths pass hold buffers of its 20 ps margin. The rbd:clocks row is
+removed from ``signoff/pending``, and the slack and electrical rows carry
+run O2's figures.
 
 Run N
 -----

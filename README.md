@@ -19,12 +19,17 @@ highlighted, with the lane-slice registers as columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run N (commit 1274e39, built from run L's placement under
-rewritten stamps, see [runs/route.rst](runs/route.rst)). It read
-`SIGNOFF OPEN`: 25 checks pass, and slack, clocks and electrical stand
-open on their rows in `signoff/pending`. The own checks on run N's routed
-database all pass. Figures in the table come from run N in
-[runs/signoff.rst](runs/signoff.rst) unless the row names another run.
+command is on run O2 (commit 794dea1, run N's databases through its first
+ECO round, then the round on the routed wires, see
+[runs/route.rst](runs/route.rst)). By the time this README was written,
+26 checks had reported: slack and electrical stand open on their rows in
+`signoff/pending`, clocks passes every item and fails only on its old
+pending row, now removed, and every other check that reported passes, lvs
+included. The routing, antenna and record checks were still running.
+Run N (commit 1274e39) read `SIGNOFF OPEN` with 25 checks passing, and the
+own checks on its routed database all pass; they have not run on run O2.
+Figures in the table come from run O2 or run N in
+[runs/signoff.rst](runs/signoff.rst), as each row names.
 
 On run N, setup misses by 48.0 ps at SS, from `disp_tvalid` into the
 context registers of `u_disp_in`. Hold misses by 54.1 ps at SS, because the
@@ -45,12 +50,14 @@ sign-off's. On run N's first round the new round's run O read setup
 sign-off run stopped at lvs with those nets open. Commit 794dea1 guides
 such nets and stops the stage on any unrouted net. Its run O2 (hold
 margin 20 ps) routed every net with no marker, and read -78.7 ps of
-setup, -11.2 ps of hold and 45 slew misses, with 14,338 hold buffers.
+setup, -11.2 ps of hold and 45 slew misses on the flow's extraction, with
+14,338 hold buffers. Sign-off read -79.1 ps, -11.2 ps and 18 slew misses,
+and hold at SS, port skew and clock slew pass.
 Its worst path passes a slew buffer whose new net was guided on M2 and M3
 only (148.8 ps of wire), and 207 of 383 failing paths pass a hold buffer.
 Commits db843aa and 72968a8 set the margin back to 12 ps and guide such
-nets on M2 to M5; neither has been run. Run O2's whole sign-off run was running when this
-README was written; see [runs/route.rst](runs/route.rst) for both runs.
+nets on M2 to M5; neither has been run. See
+[runs/route.rst](runs/route.rst) for runs O and O2.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -67,12 +74,12 @@ that RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -48.0 ps WNS, -13.7 ns TNS at SS (804 endpoints, from `disp_tvalid` into `u_disp_in`); run O2 -78.7 ps on the flow's extraction | run N, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | -54.1 ps at SS (354 endpoints, `u_disp_in` into `u_ground`), -37.7 ps at TT, -33.5 ps at FF; run O2 -11.2 ps on the flow's extraction | run N, after the first ECO round |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 60.8 ps at SS (12 of 1,515 port registers over), clock slew 71.8 ps at worst on 4 pins | run N |
-| electrical | Liberty and SDC limits | 104 pins over 320 ps of slew at SS (worst 487.8 ps), no capacitance miss; run O2 45 pins on the flow's extraction | run N |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -79.1 ps WNS, -9.6 ns TNS at SS (383 endpoints, from `disp_tvalid` into `u_disp_in`); run N -48.0 ps (804 endpoints) | run O2, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | -11.2 ps at FF (4 endpoints into `u_ground`), SS and TT pass; run N -54.1 ps at SS | run O2 |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | every port skew and clock slew item passes; run N 60.8 ps and 4 pins at 71.8 ps | run O2 |
+| electrical | Liberty and SDC limits | 18 pins over 320 ps of slew at SS (worst 421.1 ps), no capacitance miss; run N 104 pins | run O2 |
 | routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O2, 42 min) | runs N and O2, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run M |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run O2 |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
 | deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run M's routed netlist | tests/deadline.sh |
 | size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement, 176,656 routed on run N and 191,419 on run O2 (taps and fill aside); the sign-off size check passes logic cells at its bar of 150,000 | runs N and O2 |
@@ -109,13 +116,11 @@ Closed:
 
 Open:
 
-- **Setup** misses by 48.0 ps at SS on run N, on paths from `disp_tvalid`
-  into `u_disp_in`; run O2 reads -78.7 ps on the flow's extraction.
-- **Hold** misses by 54.1 ps at SS on run N; run O2 reads -11.2 ps.
-- **Clocks**: port skew 60.8 ps against 50 ps, and 4 clock pins over 60 ps
-  of slew at TT, on run N.
-- **Electrical**: 104 pins over the 320 ps slew limit at SS on run N; run
-  O2 reads 45.
+- **Setup** misses by 79.1 ps at SS on run O2 and by 48.0 ps on run N, on
+  paths from `disp_tvalid` into `u_disp_in`.
+- **Hold** misses by 11.2 ps at FF on 4 endpoints of run O2.
+- **Electrical**: 18 pins over the 320 ps slew limit at SS on run O2.
+- The own checks (`make check-routed`) have not run on run O2.
 - Each ECO round routes every net again, so its repairs are timed on
   routes that then change. No way was found to keep the unchanged nets'
   wires through the detailed router.
