@@ -238,3 +238,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers; sign-off lvs 3,135 opens
      - not recorded
+   * - run O2, run N's first ECO round at 794dea1, routed ECO round with guides (route.rst, signoff.rst)
+     - second ECO round, finish, views, whole sign-off run (SIGNOFF FAIL, clocks on its pending row only)
+     - 191,419 routed
+     - -79.1 (sign-off, SS); -78.7 on the flow's extraction
+     - -9,643 (sign-off)
+     - -11.2 ps at FF (sign-off), SS and TT pass
+     - 0 (incremental)
+     - 0 router markers; sign-off drc and lvs pass
+     - not recorded

@@ -11,7 +11,9 @@ Run O2
 Run O2 (``runs/route.rst``) is run N's first ECO round carried through the
 round on the routed wires at commit 794dea1. ``signoff run signoff/rbd.toml
 -j 12 --record`` started at 20:42 in the clone, with the pending rows of
-that commit. By 22:17, 26 checks had reported.
+that commit, and ended at 22:31; ``runs/signoff.csv`` holds its figures.
+The verdict was ``SIGNOFF FAIL``: 25 checks passed, slack and electrical
+stood open on their rows, and clocks failed only on its pending row.
 
 =============  ========  ===================================================
 check          result    figure or cause
@@ -27,11 +29,16 @@ electrical     open      slew: 18 pins over 320 ps at SS (worst 421.1 ps at
                          ``_204503_/B``), 15 at TT, 30 at FF; capacitance
                          passes
 lvs            pass      every net connected (run O had 3,135 open)
+power          pass      103.4 mW at TT on the workload
 others         pass      lock, size, design, structure, bench, coverage,
                          placement, equiv, gatesim, mutants, crossings, rtl,
-                         drc, grid, parasitics, corners, power, constrained,
-                         exceptions, sdc, macros, ir
+                         drc, grid, parasitics, corners, constrained,
+                         exceptions, sdc, macros, ir, routing, goals
 =============  ========  ===================================================
+
+``make check-routed`` passed every own check on run O2's block: floorplan,
+slices 8,727 of 8,727, SLVT 3.82%, scan shift 16 of 16 chains, four-state
+(1,215 samples, none unknown) and deadline (215,090 cycles).
 
 Against run N, hold at SS went from -54.1 ps to a pass, port skew and
 clock slew pass, and the slew misses fell from 104 to 18. Setup got worse,

@@ -21,13 +21,12 @@ highlighted, with the lane-slice registers as columns in the spine.
 The block is **not signed off**. The last whole run of the sign-off
 command is on run O2 (commit 794dea1, run N's databases through its first
 ECO round, then the round on the routed wires, see
-[runs/route.rst](runs/route.rst)). By the time this README was written,
-26 checks had reported: slack and electrical stand open on their rows in
-`signoff/pending`, clocks passes every item and fails only on its old
-pending row, now removed, and every other check that reported passes, lvs
-included. The routing, antenna and record checks were still running.
-Run N (commit 1274e39) read `SIGNOFF OPEN` with 25 checks passing, and the
-own checks on its routed database all pass; they have not run on run O2.
+[runs/route.rst](runs/route.rst)). It read `SIGNOFF FAIL`: 25 checks
+pass, lvs and routing included, slack and electrical stand open on their
+rows in `signoff/pending`, and clocks passes every item and fails only on
+its old pending row, now removed. The own checks on run O2's routed
+database all pass.
+Run N (commit 1274e39) read `SIGNOFF OPEN` with 25 checks passing.
 Figures in the table come from run O2 or run N in
 [runs/signoff.rst](runs/signoff.rst), as each row names.
 
@@ -88,7 +87,7 @@ that RTL.
 | SLVT share | at most 28% of cells | 4.18% routed | run M, check_vt |
 | scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run M, scripts/scan_shift_test |
 | lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run M, check_slices |
-| power | on the workload | 102.3 mW at TT (clock 14.5 mW, leakage 1.6 mW) | run M |
+| power | on the workload | 103.4 mW at TT; run M 102.3 mW (clock 14.5 mW, leakage 1.6 mW) | run O2 |
 | static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% | run M |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
@@ -120,7 +119,6 @@ Open:
   paths from `disp_tvalid` into `u_disp_in`.
 - **Hold** misses by 11.2 ps at FF on 4 endpoints of run O2.
 - **Electrical**: 18 pins over the 320 ps slew limit at SS on run O2.
-- The own checks (`make check-routed`) have not run on run O2.
 - Each ECO round routes every net again, so its repairs are timed on
   routes that then change. No way was found to keep the unchanged nets'
   wires through the detailed router.
