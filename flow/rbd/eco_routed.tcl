@@ -255,9 +255,12 @@ isolate_scan_inputs scan_hold_eco_routed
 # A wider margin costs setup: at 20 ps, run O2 took 14,338 hold buffers against run O's 2,768 at 12 ps, and
 # read -78.7 ps of setup once routed, against -23.6 ps.
 set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 12}]
-repair_timing -hold -hold_margin $hold_margin
+# The setup margin keeps hold buffers off paths whose setup slack would fall under it: on run O2, 207 of the 383
+# paths that failed setup once routed passed a hold buffer, two of them on the worst (hold34703, hold34704).
+set hold_setup_margin [expr {[info exists ::env(FLOW_ECO_HOLD_SETUP_MARGIN)] ? $::env(FLOW_ECO_HOLD_SETUP_MARGIN) : 20}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
 report_stage_timing "after hold repair"
