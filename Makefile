@@ -29,6 +29,7 @@ global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion
 route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl
 eco_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/rbd/eco.tcl $(FLOW_SDC)
 eco_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/clock_procs.tcl flow/rbd/eco_routed.tcl $(FLOW_SDC)
+vt_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/vt_routed.tcl $(FLOW_SDC)
 finish_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/finish.tcl $(FLOW_SDC)
 views_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/views.tcl $(FLOW_SDC)
 
@@ -69,8 +70,11 @@ $(FLOW_BUILD)/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.sha FORCE
 $(FLOW_BUILD)/5_4_eco.sha: $(FLOW_BUILD)/5_3_eco.sha FORCE
 	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_3_eco.sha)
 
-$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_4_eco.sha FORCE
-	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_4_eco.sha)
+$(FLOW_BUILD)/5_5_vt.sha: $(FLOW_BUILD)/5_4_eco.sha FORCE
+	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_4_eco.sha)
+
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_5_vt.sha FORCE
+	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_5_vt.sha)
 
 $(FLOW_BUILD)/views.sha: $(FLOW_BUILD)/final.sha FORCE
 	$(call stamp,$(views_inputs),$(FLOW_BUILD)/final.sha)
@@ -99,7 +103,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sha | $(FLOW_BUILD)/5_2_route.o
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.sha | $(FLOW_BUILD)/5_3_eco.odb
 	$(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_4_eco.log
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_4_eco.odb
+$(FLOW_BUILD)/5_5_vt.odb: $(FLOW_BUILD)/5_5_vt.sha | $(FLOW_BUILD)/5_4_eco.odb
+	$(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_vt.log
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_5_vt.odb
 	$(call stage,finish,final)
 
 # Each corner's timing view comes from a session of its own.
@@ -129,7 +136,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 finish: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/rbd.lef
 
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_vt.odb
 
 # whole rebuild to GDS and views, the sign-off command and the own checks
 # The sign-off run and the routed checks need the built block; the other steps run even after a failure, and

@@ -24,8 +24,11 @@ set_propagated_clock [all_clocks]
 set_cell_limits
 
 # extract the routed wires and read them at each corner
+# The placement estimate goes first, so that the repairs estimate the nets that they change from it, and the
+# extraction then stands for every routed net.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/${to_stage}_start.spef
+estimate_parasitics -placement
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build_dir/${to_stage}_start.spef
 }
@@ -304,40 +307,16 @@ foreach net [$block getNets] {
 }
 puts "FLOW [dict size $touched] nets changed by the round"
 
-# route the changed nets again globally, then every net in detail from the guides
-# The global router marks a net for its incremental pass when a pin joins it, so each changed net's pins are
-# joined again once the pass has started, and only those nets get new guides. The detailed router routes every
-# net that has a guide, over any wires that it has: on a trial of this round that kept the other wires it had
-# 4.2 million markers at 60% of its first pass, at 41.5 GB, and was stopped. So every signal wire is destroyed,
-# and the other nets, the clock trees among them, are routed again from their old guides, which keeps them
-# near their timed routes. The first round's full global route had moved the clock of u_ground by 35 ps.
-set_implementation_limits
-global_route -start_incremental
-dict for {name _} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental
-
-# give guides to the changed nets that the incremental pass left without any
-# On run O the pass gave none to 3,135 new nets, the hold buffers' among them, which the detailed router then
-# left unrouted without a marker, and sign-off's lvs found them open. Each such net gets a guide over the
-# bounding box of its pins, widened to whole routing cells, on M2 to M5, and one on M1 at each pin. On run O2
-# guides on M2 and M3 alone held a 29-load slew buffer's net to those layers, and its wire took 148.8 ps.
-set grid [$block getGCellGrid]
-set cell_x [lindex [$grid getGridX] 1]
-set cell_y [lindex [$grid getGridY] 1]
-set tech [[ord::get_db] getTech]
-set guided 0
-dict for {name _} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+# give a net guides over its pins
+# The guide covers the bounding box of the net's pins, widened to whole routing cells, on M2 to M5, and each pin's
+# routing cell on M1. On run O2 guides on M2 and M3 alone held a 29-load slew buffer's net to those layers, and
+# its wire took 148.8 ps.
+proc guide_over_pins {net} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set cell_x [lindex [$grid getGridX] 1]
+  set cell_y [lindex [$grid getGridY] 1]
+  set tech [[ord::get_db] getTech]
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -364,19 +343,76 @@ dict for {name _} $touched {
     set pin_y [expr {$y / $cell_y * $cell_y}]
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $pin_x $pin_y [expr {$pin_x + $cell_x}] [expr {$pin_y + $cell_y}]] 0
   }
-  incr guided
 }
-puts "FLOW $guided changed nets given guides over their pins"
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+
+set_implementation_limits
+set keep_wires [expr {[info exists ::env(FLOW_ECO_KEEP_WIRES)] ? $::env(FLOW_ECO_KEEP_WIRES) : 1}]
+set route_options {}
+if {$keep_wires} {
+  # route the changed nets only, over the other nets' wires
+  # The detailed router reads every net's wires, but assigns tracks to, routes and rips up only nets that have
+  # guides. The unchanged nets lose their guides and keep their wires, so they stay as they were timed, and the
+  # changed nets lose their wires and get guides over their pins. The router's rip-up-all passes, from the 17th
+  # on, also reroute nets without guides, so it stops after 16.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    $net clearGuides
+    if {![dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      guide_over_pins $net
+    }
   }
+  puts "FLOW [dict size $touched] changed nets guided over their pins, wires of $destroyed destroyed, other wires kept"
+  lappend route_options -droute_end_iter 16
+} else {
+  # route the changed nets again globally, then every net in detail from the guides
+  # The global router marks a net for its incremental pass when a pin joins it, so each changed net's pins are
+  # joined again once the pass has started, and only those nets get new guides. The detailed router routes every
+  # net that has a guide, over any wires that it has: on a trial of this round that kept the other wires it had
+  # 4.2 million markers at 60% of its first pass, at 41.5 GB, and was stopped. So every signal wire is destroyed,
+  # and the other nets, the clock trees among them, are routed again from their old guides, which keeps them
+  # near their timed routes. The first round's full global route had moved the clock of u_ground by 35 ps.
+  global_route -start_incremental
+  dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+
+  # guide the changed nets that the incremental pass left without any
+  # On run O the pass gave none to 3,135 new nets, the hold buffers' among them, which the detailed router then
+  # left unrouted without a marker, and sign-off's lvs found them open.
+  set guided 0
+  dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    guide_over_pins $net
+    incr guided
+  }
+  puts "FLOW $guided changed nets given guides over their pins"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "FLOW [dict size $touched] changed nets routed globally again, wires of $destroyed nets destroyed"
 }
-puts "FLOW [dict size $touched] changed nets routed globally again, wires of $destroyed nets destroyed"
 
 if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
   set_thread_count $::env(FLOW_ROUTE_THREADS)
@@ -384,7 +420,7 @@ if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
 
 # A pin without an access point (DRT-1231) can stop the router on nets that were not touched, so the wires
 # of the nets it names are destroyed as well and the router runs once more.
-set route_command {detailed_route -output_drc $build_dir/${to_stage}_drc.rpt -verbose 1}
+set route_command {detailed_route -output_drc $build_dir/${to_stage}_drc.rpt -verbose 1 {*}$route_options}
 if {[catch $route_command message]} {
   if {![string match "*DRT-1231*" $message]} {
     error $message
@@ -392,23 +428,55 @@ if {[catch $route_command message]} {
   set stuck [lsort -unique [regexp -all -inline -- {net ([^ ,]+)} $message]]
   foreach {match name} $stuck {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+    if {$keep_wires} {
+      $net clearGuides
+      guide_over_pins $net
     }
   }
   puts "FLOW DRT-1231: wires of [expr {[llength $stuck] / 2}] more nets destroyed"
   eval $route_command
 }
-check_antennas -report_file $build_dir/${to_stage}_antenna.rpt
-set markers 0
-if {[file exists $build_dir/${to_stage}_drc.rpt]} {
-  set input [open $build_dir/${to_stage}_drc.rpt]
-  foreach line [split [read $input] "\n"] {
-    if {[string match "*violation type*" $line]} { incr markers }
+
+# count the router's markers and the nets that they name
+proc route_markers {file} {
+  set markers 0
+  set nets {}
+  if {[file exists $file]} {
+    set input [open $file]
+    foreach line [split [read $input] "\n"] {
+      if {[string match "*violation type*" $line]} { incr markers }
+      foreach {match name} [regexp -all -inline -- {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+    close $input
   }
-  close $input
+  return [list $markers [dict keys $nets]]
 }
+lassign [route_markers $build_dir/${to_stage}_drc.rpt] markers marked
 puts "FLOW routed ECO detailed route: $markers DRC markers"
+
+# route the nets at markers again, which the router could not rip up without guides
+if {$keep_wires && $markers > 0} {
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    guide_over_pins $net
+  }
+  puts "FLOW [llength $marked] nets at markers given guides and routed again"
+  eval $route_command
+  lassign [route_markers $build_dir/${to_stage}_drc.rpt] markers marked
+  puts "FLOW routed ECO detailed route, second pass: $markers DRC markers"
+}
+check_antennas -report_file $build_dir/${to_stage}_antenna.rpt
 
 # stop on any net that the router left without wires
 set unrouted {}
