@@ -24,11 +24,10 @@ set_propagated_clock [all_clocks]
 set_cell_limits
 
 # extract the routed wires and read them at each corner
-# The placement estimate goes first, so that the repairs estimate the nets that they change from it, and the
-# extraction then stands for every routed net.
+# A placement estimate under the extraction, for the nets that the repairs change, stopped the first repair with
+# EST-0104 (inconsistent parasitics state), so new nets stay unestimated.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/${to_stage}_start.spef
-estimate_parasitics -placement
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build_dir/${to_stage}_start.spef
 }

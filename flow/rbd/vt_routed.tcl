@@ -50,6 +50,18 @@ proc next_flavor {inst direction} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
 }
 
+# the pins of the paths under a slack, read before any other timing query
+# A slack query updates the timing, after which the paths found earlier can no longer be read.
+proc path_pins {min_max slack_max count} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max] {
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  return $pins
+}
+
 # the least slack of any path through a cell's pins, in ps
 proc cell_slack {cell min_max} {
   set least 1e6
@@ -78,16 +90,13 @@ proc speed_setup_paths {margin_ps hold_guard_ps rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set choices {}
     set seen {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin_ps * 1e-12}]] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set inst [pin_inst $pin]
-        if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] 1
-        set master [next_flavor $inst faster]
-        if {$master eq "NULL" || [cell_slack [get_cells -of_objects $pin] min] < $hold_guard_ps} continue
-        dict set choices [$inst getName] $master
-      }
+    foreach pin [path_pins max [expr {$margin_ps * 1e-12}] 100000] {
+      set inst [pin_inst $pin]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [next_flavor $inst faster]
+      if {$master eq "NULL" || [cell_slack [get_cells -of_objects $pin] min] < $hold_guard_ps} continue
+      dict set choices [$inst getName] $master
     }
     set swapped [swap_all $choices]
     incr total $swapped
@@ -105,12 +114,19 @@ proc slow_hold_paths {setup_guard_ps rounds} {
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set choices {}
+    set paths {}
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-      set best ""
-      set best_slack $setup_guard_ps
+      set pins {}
       foreach point [lrange [get_property $path points] 0 end-1] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin direction] eq "output"} { lappend pins $pin }
+      }
+      lappend paths $pins
+    }
+    foreach pins $paths {
+      set best ""
+      set best_slack $setup_guard_ps
+      foreach pin $pins {
         set inst [pin_inst $pin]
         if {$inst eq "NULL" || [dict exists $choices [$inst getName]]} continue
         set master [next_flavor $inst slower]
