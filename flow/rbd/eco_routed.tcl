@@ -345,7 +345,10 @@ proc guide_over_pins {net} {
 }
 
 set_implementation_limits
-set keep_wires [expr {[info exists ::env(FLOW_ECO_KEEP_WIRES)] ? $::env(FLOW_ECO_KEEP_WIRES) : 1}]
+# Keeping the unchanged nets' wires, without their guides, brought run O4's detailed route to 2.6 million
+# markers at 30% of its first pass (38 GB), so the whole block is routed again from the guides unless
+# FLOW_ECO_KEEP_WIRES is 1.
+set keep_wires [expr {[info exists ::env(FLOW_ECO_KEEP_WIRES)] ? $::env(FLOW_ECO_KEEP_WIRES) : 0}]
 set route_options {}
 if {$keep_wires} {
   # route the changed nets only, over the other nets' wires

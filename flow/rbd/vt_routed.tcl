@@ -178,7 +178,7 @@ proc speed_slow_drivers {hold_guard_ps} {
 # repair setup, then hold, by flavor
 speed_setup_paths 5 15 4
 report_stage_timing "after the setup swaps"
-slow_hold_paths 25 6
+slow_hold_paths 25 12
 report_stage_timing "after the hold swaps"
 speed_slow_drivers 15
 report_stage_timing "after the slew swaps"
