@@ -209,6 +209,8 @@ test-deadline:
 test-four-state:
 	scripts/four_state_test
 
+# CI places quickly, in a build folder of its own, so that its databases never stand for the flow's.
+CI_FLOW_BUILD := build/ci/flow
 test-flow: synth
-	$(MAKE) check-placed
-	$(SIGNOFF) run signoff/rbd.toml --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	$(MAKE) check-placed FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_PLACE_QUICK=1
+	$(SIGNOFF) run signoff/rbd.toml --early $(CI_FLOW_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -14,9 +14,20 @@ set_implementation_limits
 source flow/rbd/slices.tcl
 
 # place timing-driven at the target density
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# FLOW_PLACE_QUICK places without the timing and routability passes, which take most of the stage's 24 minutes,
+# for CI, whose checks at placement judge constraints, supplies, macros and slices, not slack or congestion.
+set quick [expr {[info exists ::env(FLOW_PLACE_QUICK)] && $::env(FLOW_PLACE_QUICK)}]
+if {$quick} {
+  global_placement -density $place_density -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+}
 
 write_stage 2_global_place
+if {$quick} {
+  puts "FLOW quick placement: congestion map skipped"
+  exit
+}
 
 # read congestion by global routing
 # The map is read with few rip-up iterations and without the reset and scan enable nets, which reach every

@@ -49,9 +49,12 @@ detailed_placement
 check_placement -verbose
 
 # repair setup at the slow corner
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 1000
-detailed_placement
+# A quick placement for CI leaves setup as it is.
+if {![info exists ::env(FLOW_PLACE_QUICK)] || !$::env(FLOW_PLACE_QUICK)} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -max_passes 1000
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 check_macros

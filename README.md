@@ -151,8 +151,11 @@ model, runs `signoff run signoff/rbd.toml --only lock,design,bench,coverage,muta
 the deadline test and the four-state simulation. Beside them, with its
 lines marked `flow |`, it synthesizes and places the block, runs the
 floorplan, slice and Vt checks on the placed database, and
-`signoff run --early` on it. `.ci/run` installs what it needs and runs
-this command.
+`signoff run --early` on it. This placement is a quick one, in
+`build/ci/flow`, without the placer's timing and routability passes and
+without setup repair, so its databases never stand for the flow's. It
+took 12 minutes here, synthesis and the early sign-off run included.
+`.ci/run` installs what it needs and runs this command.
 
 ## Building
 
@@ -163,7 +166,7 @@ this command.
 | `make check-placed` | floorplan, slice and Vt checks |
 | `make picture` | `runs/place.png` (`PICTURE_DB`, `PICTURE_OUT` for another database) |
 | `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
-| `make route`, `eco`, `finish`, `views` | detailed route, the two ECO rounds (`5_3_eco.odb`, then `5_4_eco.odb` on the routed wires), `final.odb` and `final.gds`, hand-off views |
+| `make route`, `eco`, `finish`, `views` | detailed route, the two ECO rounds (`5_3_eco.odb`, then `5_4_eco.odb` on the routed wires), the flavor round (`5_5_vt.odb`, no routing), `final.odb` and `final.gds`, hand-off views |
 | `make check-routed` | floorplan, slice, Vt, scan shift, four-state and deadline checks on the routed database |
 | `make signoff` | the whole rebuild, the sign-off command and the own checks |
 
