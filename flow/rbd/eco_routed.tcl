@@ -242,8 +242,10 @@ report_stage_timing "after the clock repairs"
 remove_delay_buffers 1000 8
 report_stage_timing "after removing delay buffers"
 # The 10% slew margin allows for the drift of the routes: run O, repaired without one, had 50 pins over the
-# limit once routed again.
-repair_design -slew_margin 10
+# limit once routed again. The repair has no estimate for the nets that it changes (EST-0027, wire-load models),
+# and it left an 81.6 um net from a BUFx2 at 426 ps on run O5 (place15692 to _204503_/B, over the limit since
+# run N). The wire-length bound splits such nets by the places of their pins.
+repair_design -slew_margin 10 -max_wire_length 60
 report_stage_timing "after repair_design"
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -max_passes 100
 swap_failing_paths_to_slvt 2
