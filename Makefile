@@ -104,7 +104,8 @@ $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.sha | $(FLOW_BUILD)/5_3_eco.odb
 	$(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_4_eco.log
 
 $(FLOW_BUILD)/5_5_vt.odb: $(FLOW_BUILD)/5_5_vt.sha | $(FLOW_BUILD)/5_4_eco.odb
-	$(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_vt.log
+	FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_vt.log
+	FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_5_vt.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_5_vt.odb
 	$(call stage,finish,final)

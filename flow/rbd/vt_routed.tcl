@@ -7,9 +7,39 @@
 source flow/lib/common.tcl
 source flow/lib/closure.tcl
 
-# read the routed block at every corner that sign-off times
 set from_stage [expr {[info exists ::env(FLOW_VT_FROM)] ? $::env(FLOW_VT_FROM) : "5_4_eco"}]
 set to_stage 5_5_vt
+set swap_file $build_dir/${to_stage}.swaps
+
+# apply the chosen swaps to the routed block in a session of its own
+# Run O5 wrote the block from the session that had extracted it, and sign-off's drc then found 41,886
+# V1.M2.EN.2 and 3,053 M3.S.6 markers, which stock blocks do not have. Every other stage writes its database
+# before extracting, or routes again after it. So the session that chooses the swaps only lists them, and this
+# step applies them to the database as the ECO round wrote it.
+if {[info exists ::env(FLOW_VT_STEP)] && $::env(FLOW_VT_STEP) eq "apply"} {
+  read_stage_corners $from_stage {SS}
+  set block [ord::get_db_block]
+  set input [open $swap_file]
+  set applied 0
+  foreach line [split [read $input] "\n"] {
+    if {[llength $line] != 2} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "FLOW $swap_file names $name and $master_name, which the database lacks"
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $input
+  puts "FLOW $applied flavor swaps applied from $swap_file"
+  report_vt_mix
+  write_stage $to_stage
+  exit
+}
+
+# read the routed block at every corner that sign-off times
 read_stage_corners $from_stage {SS FF TT}
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -73,10 +103,12 @@ proc cell_slack {cell min_max} {
   return $least
 }
 
-# swap the chosen instances
+# swap the chosen instances and note their masters
+set ::swaps {}
 proc swap_all {choices} {
   dict for {name master} $choices {
     [[ord::get_db_block] findInst $name] swapMaster $master
+    dict set ::swaps $name [$master getName]
   }
   return [dict size $choices]
 }
@@ -190,4 +222,10 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 report_stage_timing "in scan shift"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-write_stage $to_stage
+# list the swaps for the step that applies them
+set output [open $swap_file w]
+dict for {name master} $::swaps {
+  puts $output [list $name $master]
+}
+close $output
+puts "FLOW [dict size $::swaps] flavor swaps listed in $swap_file"
