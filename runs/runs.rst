@@ -247,3 +247,21 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers; sign-off drc and lvs pass
      - not recorded
+   * - run O4, run N's first ECO round at 9d7c273, unchanged nets' wires kept (route.rst)
+     - routed ECO round, stopped in the detailed route
+     - 179,851 before routing
+     - -32.5 (estimate)
+     - -1,725 (estimate)
+     - +12.0 ps (estimate)
+     - none (no global route)
+     - 2,627,570 router markers at 30% of the first pass
+     - not recorded
+   * - run O5, run N's first ECO round at c284ffb, hold repair under a setup margin, flavor round (route.rst)
+     - routed ECO round, flavor round, finish, views; sign-off stopped after slack (lvs and drc fail)
+     - 179,851 routed
+     - -25.1 (sign-off, SS); -25.1 on the flow's extraction
+     - -948 (sign-off)
+     - passes (sign-off)
+     - 0 (incremental)
+     - 0 router markers; sign-off drc 41,886 V1.M2.EN.2 and 3,053 M3.S.6, lvs 23 wires missing from the GDS
+     - not recorded

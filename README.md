@@ -11,7 +11,8 @@ AHB-Lite with an interrupt. The block is flat on ASAP7 at 1.0 GHz (SS,
 
 ![routed rbd](runs/route.png)
 
-The picture is the routed block of run O2: the residual-strip macros in the
+The picture is the routed block of run O6 (drawn exactly as run O2's, since
+the cells it highlights have not moved since): the residual-strip macros in the
 west column, the path-cost and fourth strip macro east of the lane spine,
 the decision macros in two facing pairs, and the main units' cells
 highlighted, with the lane-slice registers as columns in the spine.
@@ -19,44 +20,38 @@ highlighted, with the lane-slice registers as columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run O2 (commit 794dea1, run N's databases through its first
-ECO round, then the round on the routed wires, see
-[runs/route.rst](runs/route.rst)). It read `SIGNOFF FAIL`: 25 checks
-pass, lvs and routing included, slack and electrical stand open on their
-rows in `signoff/pending`, and clocks passes every item and fails only on
-its old pending row, now removed. The own checks on run O2's routed
-database all pass.
-Run N (commit 1274e39) read `SIGNOFF OPEN` with 25 checks passing.
-Figures in the table come from run O2 or run N in
-[runs/signoff.rst](runs/signoff.rst), as each row names.
+command is on run O6 (run N's databases through its first ECO round, then
+the routed ECO round of commit c284ffb and the flavor round as of commit
+8ceb155, see [runs/route.rst](runs/route.rst)). It read `@VERDICT@`:
+@PASSCOUNT@ checks pass, lvs and drc included, and slack and electrical stand open on
+their rows in `signoff/pending`. The own checks on run O6's routed
+database @OWNCHECKS@.
+Figures in the table come from run O6 unless a row names another run, and
+[runs/signoff.rst](runs/signoff.rst) holds the sign-off figures of each run.
 
-On run N, setup misses by 48.0 ps at SS, from `disp_tvalid` into the
-context registers of `u_disp_in`. Hold misses by 54.1 ps at SS, because the
-first ECO round routes every net again, the clock nets included, after
-timing its hold repair on the old routes. Port skew is 60.8 ps at SS
-against 50, four register clock pins are over 60 ps of slew at TT (71.8 ps
-at worst), and 104 pins are over the 320 ps slew limit at SS.
+Setup misses by 25.1 ps at SS on 138 endpoints. In a session on run O5's
+final database, which sign-off timed the same, 101 of them came from
+`disp_tvalid` into `u_disp_in` and 34 from the SRAM read paths of
+`u_decision`, whose SRAM clock pins are reached about 80 ps after the
+registers that capture the read. The worst path is one of the latter, an
+estimate, since the SRAMs have only a typical view. Hold passes at every
+corner in both modes. 29 pins are over the 320 ps slew limit at SS, most of them on
+two long nets that the ECO round's repair has not split.
 
-Commit 2bd2b1d adds a second ECO round (`5_4_eco`), which times the
-routed block on its own extraction and repairs clock slew, port skew,
-slew, setup and hold there, then routes the changed nets globally and the
-block in detail from the guides. The stages now read the SDC again after
-the SPEF, because the port budgets count from the clock arrivals when it
-is read, and read before the extraction they came 20 ps short of
-sign-off's. On run N's first round the new round's run O read setup
--23.6 ps and hold -14.3 ps, but the incremental global route had left
-3,135 new nets without guides, the detailed router skipped them, and the
-sign-off run stopped at lvs with those nets open. Commit 794dea1 guides
-such nets and stops the stage on any unrouted net. Its run O2 (hold
-margin 20 ps) routed every net with no marker, and read -78.7 ps of
-setup, -11.2 ps of hold and 45 slew misses on the flow's extraction, with
-14,338 hold buffers. Sign-off read -79.1 ps, -11.2 ps and 18 slew misses,
-and hold at SS, port skew and clock slew pass.
-Its worst path passes a slew buffer whose new net was guided on M2 and M3
-only (148.8 ps of wire), and 207 of 383 failing paths pass a hold buffer.
-Commits db843aa and 72968a8 set the margin back to 12 ps and guide such
-nets on M2 to M5; neither has been run. See
-[runs/route.rst](runs/route.rst) for runs O and O2.
+Since run O2, setup went from -79.1 ps to -25.1 ps and hold from
+-11.2 ps to a pass. The routed ECO round now guides its new nets on M2 to
+M5 and repairs hold to 12 ps (commits db843aa and 72968a8), keeping 20 ps
+of setup slack (commit 9af2b88), so it took 2,774 hold buffers against
+14,338 and the block lost no setup between its estimate and its routes. The flavor round (`5_5_vt`, commits c6acc59 and 8ceb155) swaps
+cells between the three threshold-voltage flavors on the routed block,
+which changes no wire, and took setup from -32.4 ps to -25.1 ps on the
+flow's extraction. Written from the session that had extracted it, the
+flavor round's first database broke lvs and drc on run O5; it now applies
+its swaps in a session of its own. A trial that kept the unchanged nets'
+wires through the ECO round's detailed route (run O4) reached 2.6 million
+markers in the router's first pass and was stopped. Commit fa386b1 bounds
+the ECO round's repair by wire length, for the slew misses; it has not
+been run.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -73,26 +68,26 @@ that RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -79.1 ps WNS, -9.6 ns TNS at SS (383 endpoints, from `disp_tvalid` into `u_disp_in`); run N -48.0 ps (804 endpoints) | run O2, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | -11.2 ps at FF (4 endpoints into `u_ground`), SS and TT pass; run N -54.1 ps at SS | run O2 |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | every port skew and clock slew item passes; run N 60.8 ps and 4 pins at 71.8 ps | run O2 |
-| electrical | Liberty and SDC limits | 18 pins over 320 ps of slew at SS (worst 421.1 ps), no capacitance miss; run N 104 pins | run O2 |
-| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O2, 42 min) | runs N and O2, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run O2 |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -25.1 ps WNS, -0.95 ns TNS at SS (138 endpoints, from the `u_decision` SRAM reads and `disp_tvalid`); run O2 -79.1 ps | run O6, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at SS, TT and FF in both modes; run O2 -11.2 ps at FF | run O6 |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | @CLOCKS@ | run O6 |
+| electrical | Liberty and SDC limits | 29 pins over 320 ps of slew at SS (worst 406.1 ps), 27 at TT and FF, no capacitance miss; run O2 18 at SS | run O6 |
+| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O5, 39 min) | runs N and O5, runs/route.rst |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run O6 |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run M's routed netlist | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement, 176,656 routed on run N and 191,419 on run O2 (taps and fill aside); the sign-off size check passes logic cells at its bar of 150,000 | runs N and O2 |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run O6's routed netlist | tests/deadline.sh |
+| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement and 179,851 routed (taps and fill aside); the sign-off size check passes logic cells at its bar of 150,000 | run O6 |
 | outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.470 um (1.5026:1), core 304.398 x 201.150 um, 52.95% at the floorplan, 59.3% routed (23,949 um2 of cells, 12,146 um2 of macros) | run M, check_floorplan |
 | NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run M, check_floorplan |
-| SLVT share | at most 28% of cells | 4.18% routed | run M, check_vt |
-| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run M, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run M, check_slices |
-| power | on the workload | 103.4 mW at TT; run M 102.3 mW (clock 14.5 mW, leakage 1.6 mW) | run O2 |
-| static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% | run M |
+| SLVT share | at most 28% of cells | 4.30% routed | run O6, check_vt |
+| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run O6, scripts/scan_shift_test |
+| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run O6, check_slices |
+| power | on the workload | @POWER@ | run O6 |
+| static IR drop | 2% per rail | @IR@ | run O6 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run M, sign-off gatesim |
-| four-state | no unknown control output after reset | 1,215 samples on run M's routed netlist, 0 unknown | scripts/four_state_test |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run O6, sign-off gatesim |
+| four-state | no unknown control output after reset | 1,215 samples on run O6's routed netlist, 0 unknown | scripts/four_state_test |
 
 ## What is closed and what is open
 
@@ -105,8 +100,8 @@ Closed:
   synthesized and on the final netlist.
 - `make signoff` from a clean checkout builds the block through synthesis,
   placement, the clock tree, global and detailed routing (run K). The
-  ECO rounds have run inside `make` (runs M, N and O2), though not yet
-  from a clean checkout.
+  ECO rounds and the flavor round have run inside `make` (runs M to O6),
+  though not yet from a clean checkout.
 - A routed, filled and streamed block (run M) with hand-off views (LEF with
   the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a session
   of its own, netlist, SDC), and a whole sign-off run on it in both modes
@@ -115,22 +110,22 @@ Closed:
 
 Open:
 
-- **Setup** misses by 79.1 ps at SS on run O2 and by 48.0 ps on run N, on
-  paths from `disp_tvalid` into `u_disp_in`.
-- **Hold** misses by 11.2 ps at FF on 4 endpoints of run O2.
-- **Electrical**: 18 pins over the 320 ps slew limit at SS on run O2.
-- Each ECO round routes every net again, so its repairs are timed on
-  routes that then change. No way was found to keep the unchanged nets'
-  wires through the detailed router.
-- **Size**: 176,656 routed cells on run N and 191,419 on run O2, against
-  the 100,000 ceiling of the limits.
-- **CI**: the last CI run passed in 2,753 seconds against the 20-minute
-  aim. Commit 5c3379f runs the flow's checks beside the function tests,
-  which took 10 minutes on 4 jobs here.
-- Runs M to O2 reuse earlier runs' databases under rewritten stamps; a
-  clean rebuild at the current commit has not been run, and no run has
-  yet used the ECO round of commits db843aa (hold margin 12 ps) and
-  72968a8 (box guides on M2 to M5).
+- **Setup** misses by 25.1 ps at SS on run O6 (138 endpoints), from
+  `disp_tvalid` into `u_disp_in` and on the SRAM read paths of
+  `u_decision`. The port budget of `disp_tvalid` leaves its paths about
+  435 ps once derates and uncertainty are taken, and the SRAM clock pins
+  of `u_decision` come late on the tree.
+- **Electrical**: 29 pins over the 320 ps slew limit at SS on run O6.
+  The ECO round's wire-length bound (commit fa386b1) has not been run.
+- Each ECO round routes every net again. Keeping the unchanged nets' wires
+  made millions of markers in the detailed router (runs K and O4).
+- **Size**: 179,851 routed cells on run O6, against the 100,000 ceiling of
+  the limits.
+- **CI**: the last CI run passed in 2,392 seconds against the 20-minute
+  aim. CI now places the block quickly (commit 3ebe1c4), which took 12
+  minutes here for the flow's part; no CI run has measured it yet.
+- Runs M to O6 reuse earlier runs' databases under rewritten stamps; a
+  clean rebuild at the current commit has not been run.
 
 ## Tools
 
