@@ -265,3 +265,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers; sign-off drc 41,886 V1.M2.EN.2 and 3,053 M3.S.6, lvs 23 wires missing from the GDS
      - not recorded
+   * - run O6, run O5's routed round with the flavor round of 8ceb155 (route.rst, signoff.rst)
+     - flavor round, finish, views, whole sign-off run (SIGNOFF OPEN)
+     - 179,851 routed
+     - -25.1 (sign-off, SS); -25.1 on the flow's extraction
+     - -948 (sign-off)
+     - passes (+4.1 ps at FF, sign-off)
+     - 0 (incremental)
+     - 0 router markers; sign-off drc and lvs pass
+     - 24,379 cells (sign-off)

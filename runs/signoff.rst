@@ -5,6 +5,51 @@ Whole runs of the sign-off command stand here: run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
 
+Run O6
+------
+
+Run O6 (``runs/route.rst``) is run O5's routed ECO round (commit c284ffb)
+followed by the flavor round as of commit 8ceb155, which applies its swaps
+in a session without extraction. ``signoff run signoff/rbd.toml -j 12
+--record`` started at 02:57 in the clone, with the pending rows of commit
+c284ffb, and ended at 04:24; ``runs/signoff.csv`` holds its figures. The
+verdict was ``SIGNOFF OPEN``: 26 checks passed, slack and electrical stood
+open on their rows, and no check failed.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -25.1 ps at SS
+                         (``u_decision.g_macro[3]`` SRAM read to
+                         ``u_decision.line_match[5]``, an estimate on the
+                         SRAM's typical view; 138 endpoints, 0.95 ns); TT
+                         and FF pass; hold passes at every corner in both
+                         modes (+4.1 ps at FF)
+electrical     open      slew: 29 pins over 320 ps at SS (worst 406.1 ps at
+                         ``_204503_/B``), 27 at TT, 27 at FF; capacitance
+                         passes
+clocks         pass      port skew 37.5 ps at SS, clock slew 57.3 ps at TT
+lvs, drc       pass      (131 of 651 drc windows drawn)
+power          pass      102.9 mW at TT on the workload
+ir             pass      VDD 1.68%, VSS 1.78%
+others         pass      lock, size, design, structure, bench, coverage,
+                         placement, equiv, gatesim, mutants, crossings, rtl,
+                         grid, parasitics, corners, constrained,
+                         exceptions, sdc, macros, routing, goals
+=============  ========  ===================================================
+
+``make check-routed`` passed the floorplan (44 of 44), slice (8,727 of
+8,727), Vt (SLVT 4.30%), scan shift (16 of 16 chains) and four-state
+checks (1,215 samples, none unknown). Its deadline test stopped at
+Verilator's MODMISSING for ``SDFHx1_ASAP7_75t_SL``, since the own
+sequential models were written for LVT only; with commit 9c03b3b it passed
+on the same netlist (215,090 cycles).
+
+Run O5's sign-off run (01:51, stopped at 02:57 when run O6's views were
+written) read the same setup and slew figures, and failed lvs (23 wires
+missing from the GDS) and drc (41,886 V1.M2.EN.2 and 3,053 M3.S.6
+markers), which ``runs/route.rst`` traces to its flavor round.
+
 Run O2
 ------
 

@@ -22,11 +22,11 @@ highlighted, with the lane-slice registers as columns in the spine.
 The block is **not signed off**. The last whole run of the sign-off
 command is on run O6 (run N's databases through its first ECO round, then
 the routed ECO round of commit c284ffb and the flavor round as of commit
-8ceb155, see [runs/route.rst](runs/route.rst)). Its checks had
-not all ended when this was written: lvs and drc pass, and slack and
-electrical stand open on their rows in `signoff/pending`. The own checks
-on run O6's routed database pass, the deadline test after the fix of
-commit 9c03b3b.
+8ceb155, see [runs/route.rst](runs/route.rst)). It read `SIGNOFF OPEN`:
+26 checks pass, clocks, lvs and drc included, and slack and electrical
+stand open on their rows in `signoff/pending`. No check failed. The own
+checks on run O6's routed database pass, the deadline test after the fix
+of commit 9c03b3b.
 Figures in the table come from run O6 unless a row names another run, and
 [runs/signoff.rst](runs/signoff.rst) holds the sign-off figures of each run.
 
@@ -71,7 +71,7 @@ that RTL.
 |---|---|---|---|
 | core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -25.1 ps WNS, -0.95 ns TNS at SS (138 endpoints, from the `u_decision` SRAM reads and `disp_tvalid`); run O2 -79.1 ps | run O6, runs/signoff.rst |
 | hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at SS, TT and FF in both modes; run O2 -11.2 ps at FF | run O6 |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | not yet read on run O6; run O2 passed every item | run O6 |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 37.5 ps at SS (at most 50), clock slew 57.3 ps at TT, every item passes | run O6 |
 | electrical | Liberty and SDC limits | 29 pins over 320 ps of slew at SS (worst 406.1 ps), 27 at TT and FF, no capacitance miss; run O2 18 at SS | run O6 |
 | routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O5, 39 min) | runs N and O5, runs/route.rst |
 | DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run O6 |
@@ -83,8 +83,8 @@ that RTL.
 | SLVT share | at most 28% of cells | 4.30% routed | run O6, check_vt |
 | scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run O6, scripts/scan_shift_test |
 | lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run O6, check_slices |
-| power | on the workload | not yet read on run O6; run O2 103.4 mW at TT | run O6 |
-| static IR drop | 2% per rail | not yet read on run O6; run M VDD 1.68%, VSS 1.78% | run O6 |
+| power | on the workload | 102.9 mW at TT (clock 14.6 mW, leakage 1.6 mW, SRAMs 53.9 mW as an estimate); run O2 103.4 mW | run O6 |
+| static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% (estimates, with 2.5 mW a macro) | run O6 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run O6, sign-off gatesim |
@@ -103,11 +103,11 @@ Closed:
   placement, the clock tree, global and detailed routing (run K). The
   ECO rounds and the flavor round have run inside `make` (runs M to O6),
   though not yet from a clean checkout.
-- A routed, filled and streamed block (run M) with hand-off views (LEF with
-  the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a session
-  of its own, netlist, SDC), and a whole sign-off run on it in both modes
-  at every corner. Structure, crossings, equivalence, power, IR drop, drc
-  and lvs pass on it, as do the own checks.
+- A routed, filled and streamed block (run O6) with hand-off views (LEF
+  with the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
+  session of its own, netlist, SDC), and a whole sign-off run on it in both
+  modes at every corner. Every check but slack and electrical passes on
+  it, hold, clocks, drc and lvs included, as do the own checks.
 
 Open:
 
