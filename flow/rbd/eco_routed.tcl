@@ -188,6 +188,198 @@ proc delay_early_port_registers {early_ps} {
   puts "FLOW [llength $registers] port registers, mean clock arrival [format %.1f $average] ps at SS: $added delay buffers added"
 }
 
+# delay the clock of registers that capture failing setup paths
+# On run O6 sign-off found 138 endpoints failing setup at SS, and all but three were captured early: 101 from
+# disp_tvalid into u_disp_in, whose gated clocks reached the capture registers about 100 ps before the port
+# budget's reference register (late against early derate), and 34 from the u_decision SRAM reads, captured
+# about 150 ps after the SRAM's clock pin. A failing register whose own outgoing paths and hold have slack can
+# take its clock later. The failing registers of each leaf get a buffer of their own, fed from that leaf, if the
+# delay that the buffer adds stays margin_ps under the least of their outgoing setup slack, their hold slack at
+# D over the corners read, and, for a port register, the 50 ps that sign-off allows after the registers' mean
+# clock arrival. The new clock net has no parasitics until it is routed, so the delay read here is low by that
+# net's wire, which the margin covers.
+proc delay_failing_captures {threshold_ps margin_ps min_gain_ps} {
+  global skew_limits
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  # read the failing endpoints before any other timing query, which would invalidate the paths
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $threshold_ps] {
+    lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  # hold slack at each failing D pin from any start but the register itself, whose own loop keeps its slack
+  set d_pins {}
+  foreach {pin_name slack} $endpoints {
+    if {[regexp {/D$} $pin_name]} { lappend d_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] }
+  }
+  set hold_paths {}
+  if {[llength $d_pins] > 0} {
+    foreach path [find_timing_paths -path_delay min -to $d_pins -group_path_count 1000000 -endpoint_path_count 20] {
+      lappend hold_paths [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] \
+        [get_property $path slack]
+    }
+  }
+  set holds {}
+  foreach {end start slack} $hold_paths {
+    set register [regsub {/D$} $end {}]
+    if {$start eq "$register/CLK"} continue
+    if {![dict exists $holds $register] || $slack < [dict get $holds $register]} {
+      dict set holds $register $slack
+    }
+  }
+  set ports {}
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
+  set port_arrivals {}
+  foreach name [dict keys $ports] {
+    lappend port_arrivals [get_property [get_pins "$name/CLK"] arrival_max_rise]
+  }
+  set port_mean [average_of $port_arrivals]
+  # the failing registers of each leaf and the delay that each can take
+  set leaves {}
+  set limits {}
+  set skipped 0
+  foreach {pin_name slack} $endpoints {
+    if {![regexp {^(.*)/(D|SI)$} $pin_name -> sta_name]} continue
+    set name [string map {[ \\[ ] \\]} $sta_name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $limits $name]} continue
+    set allowed 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set out [get_property $pin slack_max]
+      if {[string is double -strict $out]} { set allowed [expr {min($allowed, $out)}] }
+    }
+    if {[dict exists $holds $sta_name]} { set allowed [expr {min($allowed, [dict get $holds $sta_name])}] }
+    set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+    if {[dict exists $ports $name]} {
+      set allowed [expr {min($allowed, $port_mean + 50.0 - $arrival)}]
+    }
+    set allowed [expr {$allowed - $margin_ps}]
+    dict set limits $name $allowed
+    dict set skew_limits $sta_name [format "%.1f" $allowed]
+    if {$allowed < $min_gain_ps} {
+      incr skipped
+      continue
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $name $allowed $arrival]
+  }
+  set added 0
+  set undone 0
+  set moved 0
+  dict for {leaf members} $leaves {
+    set net [$block findNet $leaf]
+    set allowed [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+    set index [incr ::skew_buffers]
+    set buffer [odb::dbInst_create $block $master "clkbuf_eco_skew_$index"]
+    set delayed [odb::dbNet_create $block "clknet_eco_skew_$index"]
+    $delayed setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set iterm [[$block findInst [lindex $member 0]] findITerm CLK]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set gain 1e9
+    foreach member $members {
+      lassign $member name limit arrival
+      set now [get_property [get_pins "$name/CLK"] arrival_max_rise]
+      set gain [expr {min($gain, $now - $arrival)}]
+    }
+    set most [tcl::mathfunc::max {*}[lmap member $members {
+      expr {[get_property [get_pins "[lindex $member 0]/CLK"] arrival_max_rise] - [lindex $member 2]}
+    }]]
+    if {$most > $allowed} {
+      foreach member $members {
+        set iterm [[$block findInst [lindex $member 0]] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      incr undone
+      puts [format "FLOW %d failing registers on %s: %.1f ps of delay over the %.1f ps they allow, undone" \
+        [llength $members] $leaf $most $allowed]
+      continue
+    }
+    incr added
+    incr moved [llength $members]
+    puts [format "FLOW %d failing registers on %s delayed by %.1f to %.1f ps (at most %.1f allowed): clkbuf_eco_skew_%d" \
+      [llength $members] $leaf $gain $most $allowed $index]
+  }
+  puts [format "FLOW %d failing registers, %d allowing under %.0f ps: %d delayed behind %d buffers, %d leaves undone" \
+    [dict size $limits] $skipped $min_gain_ps $moved $added $undone]
+}
+
+# take the clock of an SRAM earlier when its reads fail and its inputs have slack
+# The SRAM clock pins hang on the register tree, each behind a buffer of its own. On run O6 the reads of
+# u_decision.g_macro[3] failed setup by 25.1 ps at SS (its clock pin reached at 740.7 ps, behind 87.6 ps of
+# clkbuf_sram_4, and the capture registers at 593.7 ps), while its inputs had 54 ps of setup slack and 91 ps of
+# hold slack. A larger buffer moves no pin, so the routed parasitics still apply, and it is kept only while every
+# input of the SRAM keeps margin_ps of setup slack.
+proc advance_macro_clocks {margin_ps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm clk]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} continue
+    set name [$inst getName]
+    set reads {}
+    set inputs {}
+    foreach pin [get_pins "$name/*"] {
+      set pin_name [get_property $pin lib_pin_name]
+      if {$pin_name eq "clk"} continue
+      if {[get_property $pin direction] eq "output"} {
+        lappend reads $pin
+      } else {
+        lappend inputs $pin
+      }
+    }
+    set start [list [worst_pin_slack $reads] [worst_pin_slack $inputs] [[$driver getMaster] getName]]
+    set best $start
+    set index [lsearch $sizes [lindex $start 2]]
+    if {$index < 0 || [lindex $start 0] >= 0.0} continue
+    foreach size [lrange $sizes [expr {$index + 1}] end] {
+      $driver swapMaster [$db findMaster $size]
+      set read [worst_pin_slack $reads]
+      set input [worst_pin_slack $inputs]
+      if {$input >= $margin_ps && $read > [lindex $best 0]} {
+        set best [list $read $input $size]
+      }
+      if {$read >= 0.0 || $input < $margin_ps} break
+    }
+    $driver swapMaster [$db findMaster [lindex $best 2]]
+    if {[lindex $best 2] ne [lindex $start 2]} { incr changed }
+    puts [format "FLOW %s clocked by %s: %s to %s, read slack %.1f to %.1f ps, input slack %.1f to %.1f ps" \
+      $name [$driver getName] [lindex $start 2] [lindex $best 2] [lindex $start 0] [lindex $best 0] \
+      [lindex $start 1] [lindex $best 1]]
+  }
+  puts "FLOW $changed SRAM clock buffers resized"
+}
+
+proc worst_pin_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
 # remove the buffers that only add delay on failing setup paths
 # Earlier setup repairs left runs of single-load buffers on the disp_tvalid tree. On run N the worst path
 # held four BUFx6f in a row (rebuffer23872 to rebuffer23796), each under 2.4 fF of load and 16 ps of delay,
@@ -236,6 +428,11 @@ delay_early_port_registers 40.0
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_stage_timing "after the clock repairs"
+advance_macro_clocks 10.0
+delay_failing_captures 0.0 10.0 30.0
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_stage_timing "after delaying failing captures"
 
 # repair slew and setup on the extracted wires
 # New nets have no parasitics until they are routed, so the figures after them are estimates.
@@ -245,7 +442,12 @@ report_stage_timing "after removing delay buffers"
 # limit once routed again. The repair has no estimate for the nets that it changes (EST-0027, wire-load models),
 # and it left an 81.6 um net from a BUFx2 at 426 ps on run O5 (place15692 to _204503_/B, over the limit since
 # run N). The wire-length bound splits such nets by the places of their pins.
-repair_design -slew_margin 10 -max_wire_length 60
+set max_wire_length [expr {[info exists ::env(FLOW_ECO_MAX_WIRE_LENGTH)] ? $::env(FLOW_ECO_MAX_WIRE_LENGTH) : 60}]
+if {$max_wire_length > 0} {
+  repair_design -slew_margin 10 -max_wire_length $max_wire_length
+} else {
+  repair_design -slew_margin 10
+}
 report_stage_timing "after repair_design"
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -max_passes 100
 swap_failing_paths_to_slvt 2

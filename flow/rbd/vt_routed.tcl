@@ -8,7 +8,7 @@ source flow/lib/common.tcl
 source flow/lib/closure.tcl
 
 set from_stage [expr {[info exists ::env(FLOW_VT_FROM)] ? $::env(FLOW_VT_FROM) : "5_4_eco"}]
-set to_stage 5_5_vt
+set to_stage [expr {[info exists ::env(FLOW_VT_TO)] ? $::env(FLOW_VT_TO) : "5_5_vt"}]
 set swap_file $build_dir/${to_stage}.swaps
 
 # apply the chosen swaps to the routed block in a session of its own
