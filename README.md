@@ -99,6 +99,8 @@ Closed:
   with the three changes above.
 - The testbench, coverage, mutants and gate-level simulation, on the
   synthesized and on the final netlist.
+- CI within its 20-minute aim: the CI run of commit d49e35b, the first
+  with the quick placement of commit 3ebe1c4, passed in 684 seconds.
 - `make signoff` from a clean checkout builds the block through synthesis,
   placement, the clock tree, global and detailed routing (run K). The
   ECO rounds and the flavor round have run inside `make` (runs M to O6),
@@ -122,9 +124,6 @@ Open:
   made millions of markers in the detailed router (runs K and O4).
 - **Size**: 179,851 routed cells on run O6, against the 100,000 ceiling of
   the limits.
-- **CI**: the last CI run passed in 2,392 seconds against the 20-minute
-  aim. CI now places the block quickly (commit 3ebe1c4), which took 12
-  minutes here for the flow's part; no CI run has measured it yet.
 - Runs M to O6 reuse earlier runs' databases under rewritten stamps; a
   clean rebuild at the current commit has not been run.
 
