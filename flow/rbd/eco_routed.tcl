@@ -119,8 +119,8 @@ proc repair_clock_slew {threshold_ps span_um} {
     }
     foreach cluster $clusters {
       set index [incr ::split_buffers]
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clkbuf_eco_split_$index"]
-      set leaf [odb::dbNet_create $block "clknet_eco_split_$index"]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clkbuf_${::to_stage}_split_$index"]
+      set leaf [odb::dbNet_create $block "clknet_${::to_stage}_split_$index"]
       $leaf setSigType CLOCK
       set sum_x 0
       set sum_y 0
@@ -165,8 +165,8 @@ proc delay_early_port_registers {early_ps} {
   set added 0
   dict for {leaf names} $leaves {
     set net [$block findNet $leaf]
-    set buffer [odb::dbInst_create $block $master "clkbuf_eco_port_[incr added]"]
-    set delayed [odb::dbNet_create $block "clknet_eco_port_$added"]
+    set buffer [odb::dbInst_create $block $master "clkbuf_${::to_stage}_port_[incr added]"]
+    set delayed [odb::dbNet_create $block "clknet_${::to_stage}_port_$added"]
     $delayed setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -182,8 +182,8 @@ proc delay_early_port_registers {early_ps} {
     [$buffer findITerm Y] connect $delayed
     $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
     $buffer setPlacementStatus PLACED
-    puts [format "FLOW %d port registers on %s more than %.0f ps before the mean of %.1f ps at SS: clkbuf_eco_port_%d added" \
-      [llength $names] $leaf $early_ps $average $added]
+    puts [format "FLOW %d port registers on %s more than %.0f ps before the mean of %.1f ps at SS: clkbuf_%s_port_%d added" \
+      [llength $names] $leaf $early_ps $average $::to_stage $added]
   }
   puts "FLOW [llength $registers] port registers, mean clock arrival [format %.1f $average] ps at SS: $added delay buffers added"
 }
@@ -271,8 +271,8 @@ proc delay_failing_captures {threshold_ps margin_ps min_gain_ps} {
     set net [$block findNet $leaf]
     set allowed [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
     set index [incr ::skew_buffers]
-    set buffer [odb::dbInst_create $block $master "clkbuf_eco_skew_$index"]
-    set delayed [odb::dbNet_create $block "clknet_eco_skew_$index"]
+    set buffer [odb::dbInst_create $block $master "clkbuf_${::to_stage}_skew_$index"]
+    set delayed [odb::dbNet_create $block "clknet_${::to_stage}_skew_$index"]
     $delayed setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -312,8 +312,8 @@ proc delay_failing_captures {threshold_ps margin_ps min_gain_ps} {
     }
     incr added
     incr moved [llength $members]
-    puts [format "FLOW %d failing registers on %s delayed by %.1f to %.1f ps (at most %.1f allowed): clkbuf_eco_skew_%d" \
-      [llength $members] $leaf $gain $most $allowed $index]
+    puts [format "FLOW %d failing registers on %s delayed by %.1f to %.1f ps (at most %.1f allowed): clkbuf_%s_skew_%d" \
+      [llength $members] $leaf $gain $most $allowed $::to_stage $index]
   }
   puts [format "FLOW %d failing registers, %d allowing under %.0f ps: %d delayed behind %d buffers, %d leaves undone" \
     [dict size $limits] $skipped $min_gain_ps $moved $added $undone]
@@ -457,7 +457,7 @@ report_stage_timing "after setup repair"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 time_port_hold
-isolate_scan_inputs scan_hold_eco_routed
+isolate_scan_inputs scan_hold_${to_stage}
 # A wider margin costs setup: at 20 ps, run O2 took 14,338 hold buffers against run O's 2,768 at 12 ps, and
 # read -78.7 ps of setup once routed, against -23.6 ps.
 set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 12}]
