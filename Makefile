@@ -73,8 +73,14 @@ $(FLOW_BUILD)/5_4_eco.sha: $(FLOW_BUILD)/5_3_eco.sha FORCE
 $(FLOW_BUILD)/5_5_vt.sha: $(FLOW_BUILD)/5_4_eco.sha FORCE
 	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_4_eco.sha)
 
-$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_5_vt.sha FORCE
-	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_5_vt.sha)
+$(FLOW_BUILD)/5_6_eco.sha: $(FLOW_BUILD)/5_5_vt.sha FORCE
+	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_5_vt.sha)
+
+$(FLOW_BUILD)/5_7_vt.sha: $(FLOW_BUILD)/5_6_eco.sha FORCE
+	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_6_eco.sha)
+
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_7_vt.sha FORCE
+	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_7_vt.sha)
 
 $(FLOW_BUILD)/views.sha: $(FLOW_BUILD)/final.sha FORCE
 	$(call stamp,$(views_inputs),$(FLOW_BUILD)/final.sha)
@@ -107,7 +113,15 @@ $(FLOW_BUILD)/5_5_vt.odb: $(FLOW_BUILD)/5_5_vt.sha | $(FLOW_BUILD)/5_4_eco.odb
 	FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_vt.log
 	FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_5_vt.log
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_5_vt.odb
+# a second routed round and its flavor round, on the first one's result
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.sha | $(FLOW_BUILD)/5_5_vt.odb
+	FLOW_ECO_FROM=5_5_vt FLOW_ECO_TO=5_6_eco $(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_6_eco.log
+
+$(FLOW_BUILD)/5_7_vt.odb: $(FLOW_BUILD)/5_7_vt.sha | $(FLOW_BUILD)/5_6_eco.odb
+	FLOW_VT_FROM=5_6_eco FLOW_VT_TO=5_7_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_7_vt.log
+	FLOW_VT_FROM=5_6_eco FLOW_VT_TO=5_7_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_7_vt.log
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_7_vt.odb
 	$(call stage,finish,final)
 
 # Each corner's timing view comes from a session of its own.
@@ -137,7 +151,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 finish: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/rbd.lef
 
-eco: $(FLOW_BUILD)/5_5_vt.odb
+eco: $(FLOW_BUILD)/5_7_vt.odb
 
 # whole rebuild to GDS and views, the sign-off command and the own checks
 # The sign-off run and the routed checks need the built block; the other steps run even after a failure, and

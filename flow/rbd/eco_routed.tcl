@@ -439,10 +439,11 @@ report_stage_timing "after delaying failing captures"
 remove_delay_buffers 1000 8
 report_stage_timing "after removing delay buffers"
 # The 10% slew margin allows for the drift of the routes: run O, repaired without one, had 50 pins over the
-# limit once routed again. The repair has no estimate for the nets that it changes (EST-0027, wire-load models),
-# and it left an 81.6 um net from a BUFx2 at 426 ps on run O5 (place15692 to _204503_/B, over the limit since
-# run N). The wire-length bound splits such nets by the places of their pins.
-set max_wire_length [expr {[info exists ::env(FLOW_ECO_MAX_WIRE_LENGTH)] ? $::env(FLOW_ECO_MAX_WIRE_LENGTH) : 60}]
+# limit once routed again. The repair has no estimate for the nets that it changes (EST-0027, wire-load models).
+# A wire-length bound of 60 um (run Q) put 5,704 buffers on 4,877 nets, which read as a gain while their new
+# nets had no wires (setup -17.9 to -8.7 ps), and the block routed again read -118.6 ps. So FLOW_ECO_MAX_WIRE_LENGTH
+# (um) is off unless set.
+set max_wire_length [expr {[info exists ::env(FLOW_ECO_MAX_WIRE_LENGTH)] ? $::env(FLOW_ECO_MAX_WIRE_LENGTH) : 0}]
 if {$max_wire_length > 0} {
   repair_design -slew_margin 10 -max_wire_length $max_wire_length
 } else {
