@@ -274,3 +274,21 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers; sign-off drc and lvs pass
      - 24,379 cells (sign-off)
+   * - run P, make signoff in a clean clone of d49e35b (route.rst)
+     - detailed route, then ended ahead of the ECO rounds
+     - 172,341 at global route
+     - -22.7 (global route), as run N
+     - -1,111 (global route)
+     - -51.9 ps (global route)
+     - 0
+     - 0 router markers
+     - not recorded
+   * - run Q, second routed round on run O6 at 8a2572d, 60 um wire-length bound (route.rst)
+     - second routed round and flavor round; finish and views stopped
+     - 186,053 routed
+     - -118.6 routed, -67.8 after the flavor round (flow's extraction)
+     - -16,358 (flow's extraction)
+     - -1.1 ps
+     - 0 (incremental)
+     - 0 router markers (17 iterations)
+     - not recorded
