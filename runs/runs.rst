@@ -292,3 +292,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers (17 iterations)
      - not recorded
+   * - run R, second routed round on run O6 at 43cb2a0, no wire-length bound (route.rst, signoff.rst)
+     - second routed round, flavor round, finish, views, whole sign-off run
+     - 180,258 routed
+     - -20.3 on the flow's extraction after the flavor round (-20.4 routed)
+     - -429 (flow's extraction)
+     - +1.7 ps (flow's extraction)
+     - 0 (incremental)
+     - 0 router markers
+     - not recorded
