@@ -40,19 +40,26 @@ corner in both modes. 29 pins are over the 320 ps slew limit at SS, most of them
 two long nets that the ECO round's repair has not split.
 
 Since run O2, setup went from -79.1 ps to -25.1 ps and hold from
--11.2 ps to a pass. The routed ECO round now guides its new nets on M2 to
-M5 and repairs hold to 12 ps (commits db843aa and 72968a8), keeping 20 ps
-of setup slack (commit 9af2b88), so it took 2,774 hold buffers against
-14,338 and the block lost no setup between its estimate and its routes. The flavor round (`5_5_vt`, commits c6acc59 and 8ceb155) swaps
-cells between the three threshold-voltage flavors on the routed block,
-which changes no wire, and took setup from -32.4 ps to -25.1 ps on the
-flow's extraction. Written from the session that had extracted it, the
-flavor round's first database broke lvs and drc on run O5; it now applies
-its swaps in a session of its own. A trial that kept the unchanged nets'
-wires through the ECO round's detailed route (run O4) reached 2.6 million
-markers in the router's first pass and was stopped. Commit fa386b1 bounds
-the ECO round's repair by wire length, for the slew misses; it has not
-been run.
+-11.2 ps to a pass. The routed ECO round guides its new nets on M2 to M5
+and repairs hold to 12 ps under a 20 ps setup margin, and the flavor round
+(`5_5_vt`) swaps cells between the three threshold-voltage flavors on the
+routed block, which changes no wire.
+
+Run R (in progress) runs the routed round a second time on run O6's
+database (`5_6_eco`, `5_7_vt`, now in the Makefile). That round first
+upsizes the clock buffers of the `u_decision` SRAMs, whose reads failed
+while their inputs had slack. On the flow's extraction run R reads
+-20.3 ps of setup (-0.43 ns TNS) and +1.7 ps of hold, against -25.1 ps
+and -0.88 ns on run O6; its sign-off run had not ended when this was
+written. The 30 slew misses stay, because the round's `repair_design`
+works on wire-load models and does not read the extraction. A bound on
+wire length for that repair (run Q) put 5,704 buffers on long nets and
+cost 93 ps once routed, so it is off.
+
+Run P, `make signoff` in a clean clone of commit d49e35b, reproduced the
+figures of every stage of runs L and N up to the detailed route (the
+netlist and the placement byte for byte). It was ended ahead of its ECO
+rounds, which would have run that wire-length bound.
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
@@ -102,9 +109,10 @@ Closed:
 - CI within its 20-minute aim: the CI run of commit d49e35b, the first
   with the quick placement of commit 3ebe1c4, passed in 684 seconds.
 - `make signoff` from a clean checkout builds the block through synthesis,
-  placement, the clock tree, global and detailed routing (run K). The
-  ECO rounds and the flavor round have run inside `make` (runs M to O6),
-  though not yet from a clean checkout.
+  placement, the clock tree, global and detailed routing, with the same
+  figures at every stage as the runs that reused earlier databases (run
+  P). The ECO rounds and the flavor rounds have run inside `make` (runs M
+  to O6), though not yet from a clean checkout.
 - A routed, filled and streamed block (run O6) with hand-off views (LEF
   with the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
   session of its own, netlist, SDC), and a whole sign-off run on it in both
@@ -113,19 +121,22 @@ Closed:
 
 Open:
 
-- **Setup** misses by 25.1 ps at SS on run O6 (138 endpoints), from
-  `disp_tvalid` into `u_disp_in` and on the SRAM read paths of
-  `u_decision`. The port budget of `disp_tvalid` leaves its paths about
-  435 ps once derates and uncertainty are taken, and the SRAM clock pins
-  of `u_decision` come late on the tree.
-- **Electrical**: 29 pins over the 320 ps slew limit at SS on run O6.
-  The ECO round's wire-length bound (commit fa386b1) has not been run.
+- **Setup** misses by 25.1 ps at SS on run O6 (138 endpoints), and by
+  20.3 ps on run R's extraction. On run R the worst paths run from
+  `disp_tvalid` into `u_disp_in`. The port budget of `disp_tvalid` leaves
+  its paths about 435 ps once derates and uncertainty are taken, their
+  capture clocks cannot be delayed for hold from other starts, and the
+  routed round cannot rebuild their buffer tree (`RSZ-0075`).
+- **Electrical**: 29 pins over the 320 ps slew limit at SS on run O6, 30
+  on run R's extraction, mostly the loads of one 46-load net. The routed
+  round's `repair_design` does not see them (wire-load models).
 - Each ECO round routes every net again. Keeping the unchanged nets' wires
   made millions of markers in the detailed router (runs K and O4).
-- **Size**: 179,851 routed cells on run O6, against the 100,000 ceiling of
-  the limits.
-- Runs M to O6 reuse earlier runs' databases under rewritten stamps; a
-  clean rebuild at the current commit has not been run.
+- **Size**: 179,851 routed cells on run O6 and 180,258 on run R, against
+  the 100,000 ceiling of the limits.
+- `make signoff` has not yet run its ECO rounds, finish, views and
+  sign-off run from a clean checkout. Run R's databases up to the first
+  routed round are run O6's.
 
 ## Tools
 
@@ -161,7 +172,7 @@ took 12 minutes here, synthesis and the early sign-off run included.
 | `make check-placed` | floorplan, slice and Vt checks |
 | `make picture` | `runs/place.png` (`PICTURE_DB`, `PICTURE_OUT` for another database) |
 | `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
-| `make route`, `eco`, `finish`, `views` | detailed route, the two ECO rounds (`5_3_eco.odb`, then `5_4_eco.odb` on the routed wires), the flavor round (`5_5_vt.odb`, no routing), `final.odb` and `final.gds`, hand-off views |
+| `make route`, `eco`, `finish`, `views` | detailed route, the ECO rounds (`5_3_eco.odb`, then `5_4_eco.odb` and `5_6_eco.odb` on the routed wires), a flavor round after each routed round (`5_5_vt.odb`, `5_7_vt.odb`, no routing), `final.odb` and `final.gds`, hand-off views |
 | `make check-routed` | floorplan, slice, Vt, scan shift, four-state and deadline checks on the routed database |
 | `make signoff` | the whole rebuild, the sign-off command and the own checks |
 
