@@ -380,6 +380,92 @@ proc worst_pin_slack {pins} {
   return $worst
 }
 
+# repair the slew misses that the extraction shows
+# repair_design in this round has no estimate for routed nets (EST-0027, wire-load models), so on run R it left
+# all 30 slew misses of the extraction, 396.1 ps at worst against 320 ps. Here the driver of each net with a pin
+# over the limit less the margin goes to a larger size of its own cell, and a buffer already at the largest
+# size, or still over after it, gets a twin that takes the half of the loads on one side.
+proc repair_extracted_slew {limit_ps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_max_transition $limit_ps [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]] 1
+    }
+  }
+  set sizes {1 1p5 2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+  set resized 0
+  set split 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master_name -> base size flavor]} continue
+    if {[regexp {^(SDF|DFF|ICG|DLL|DHL|TIE|HB)} $base]} continue
+    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
+    set net [get_nets -of_objects $output]
+    set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_property $pin slew_max}]]
+    # two sizes up where the cell has them, and on while the slew stays over the limit
+    set index [lsearch $sizes $size]
+    set larger ""
+    set steps 0
+    set now $worst
+    foreach candidate [lrange $sizes [expr {$index + 1}] end] {
+      set found [$db findMaster ${base}x${candidate}_ASAP7_75t_$flavor]
+      if {$found eq "NULL"} continue
+      set larger $found
+      $inst swapMaster $larger
+      set now [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_property $pin slew_max}]]
+      if {[incr steps] >= 2 && $now <= $limit_ps} break
+    }
+    if {$larger ne ""} {
+      incr resized
+      puts [format "FLOW %s %s to %s: slew %.1f to %.1f ps" $name $master_name [$larger getName] $worst $now]
+      set worst $now
+    }
+    if {$worst <= $limit_ps || $base ne "BUF"} continue
+    # split the loads of a buffer in two by place
+    set net_db [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net_db getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 4} continue
+    set singles [split_clusters $sinks 0]
+    set sorted [lsort -integer -index 1 [concat {*}$singles]]
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set index [incr ::slew_twins]
+    set twin [odb::dbInst_create $block [$inst getMaster] "slew_${::to_stage}_$index"]
+    set twin_net [odb::dbNet_create $block "slew_${::to_stage}_net_$index"]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $half {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    $twin setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $twin setPlacementStatus PLACED
+    incr split
+    puts [format "FLOW %s: %d of %d loads moved to slew_%s_%d" $name [llength $half] [llength $sinks] $::to_stage $index]
+  }
+  puts "FLOW [dict size $drivers] drivers of pins over $limit_ps ps: $resized resized, $split split"
+}
+
 # remove the buffers that only add delay on failing setup paths
 # Earlier setup repairs left runs of single-load buffers on the disp_tvalid tree. On run N the worst path
 # held four BUFx6f in a row (rebuffer23872 to rebuffer23796), each under 2.4 fF of load and 16 ps of delay,
@@ -450,6 +536,8 @@ if {$max_wire_length > 0} {
   repair_design -slew_margin 10
 }
 report_stage_timing "after repair_design"
+repair_extracted_slew 288.0
+report_stage_timing "after the slew repair on the extraction"
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -max_passes 100
 swap_failing_paths_to_slvt 2
 report_stage_timing "after setup repair"
