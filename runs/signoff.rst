@@ -5,6 +5,32 @@ Whole runs of the sign-off command stand here: run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
 
+Run R
+-----
+
+Run R (``runs/route.rst``) is run O6's flavor-round database through the
+second routed round and flavor round of commit 43cb2a0, finished and
+streamed. ``signoff run signoff/rbd.toml -j 12 --record`` started at 09:39
+in the clone, with the pending rows of run O6.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -20.4 ps at SS, ``disp_tvalid`` to
+                         ``u_disp_in.g_context[1].lambda_q[31]``; 70
+                         endpoints, 0.43 ns, all from ``disp_tvalid``; TT
+                         and FF pass; hold passes at every corner in both
+                         modes (+1.7 ps at FF, +9.8 ps at SS)
+electrical     open      slew: 29 pins over 320 ps at SS (worst 396.1 ps at
+                         ``_204503_/B``), 26 at TT, 27 at FF; capacitance
+                         passes
+=============  ========  ===================================================
+
+The own checks on run R's routed database and netlist, run beside it,
+passed: floorplan, slices (8,727 of 8,727), Vt (SLVT 7,810 of 180,258,
+4.33%), scan shift (16 of 16 chains), four-state (1,215 samples, none
+unknown) and the deadline test (215,090 cycles).
+
 Run O6
 ------
 

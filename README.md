@@ -45,16 +45,21 @@ and repairs hold to 12 ps under a 20 ps setup margin, and the flavor round
 (`5_5_vt`) swaps cells between the three threshold-voltage flavors on the
 routed block, which changes no wire.
 
-Run R (in progress) runs the routed round a second time on run O6's
-database (`5_6_eco`, `5_7_vt`, now in the Makefile). That round first
-upsizes the clock buffers of the `u_decision` SRAMs, whose reads failed
-while their inputs had slack. On the flow's extraction run R reads
--20.3 ps of setup (-0.43 ns TNS) and +1.7 ps of hold, against -25.1 ps
-and -0.88 ns on run O6; its sign-off run had not ended when this was
-written. The 30 slew misses stay, because the round's `repair_design`
-works on wire-load models and does not read the extraction. A bound on
-wire length for that repair (run Q) put 5,704 buffers on long nets and
-cost 93 ps once routed, so it is off.
+Run R runs the routed round a second time on run O6's database
+(`5_6_eco`, `5_7_vt`, now in the Makefile). That round first upsizes the
+clock buffers of the `u_decision` SRAMs, whose reads failed while their
+inputs had slack. Its sign-off run, still going when this was written,
+has read slack and electrical open and 24 checks passed, hold, lvs, drc,
+power and ir among them. Setup misses by 20.4 ps at SS on 70 endpoints
+(0.43 ns), all from `disp_tvalid` into `u_disp_in`, against 25.1 ps on
+138 on run O6, and hold passes at every corner (+1.7 ps at FF). 29 pins
+are over the slew limit at SS, because the round's `repair_design` works
+on wire-load models and does not read the extraction. A step that sizes
+the drivers from the extraction (commit 7e1ee8f) brought them all under
+320 ps in a session on run R's database; no routed run has used it yet. A
+bound on wire length for that repair (run Q) put 5,704 buffers on long
+nets and cost 93 ps once routed, so it is off. The own checks pass on run
+R's routed database and netlist.
 
 Run P, `make signoff` in a clean clone of commit d49e35b, reproduced the
 figures of every stage of runs L and N up to the detailed route (the
@@ -121,15 +126,14 @@ Closed:
 
 Open:
 
-- **Setup** misses by 25.1 ps at SS on run O6 (138 endpoints), and by
-  20.3 ps on run R's extraction. On run R the worst paths run from
+- **Setup** misses by 20.4 ps at SS on run R (70 endpoints), all from
   `disp_tvalid` into `u_disp_in`. The port budget of `disp_tvalid` leaves
   its paths about 435 ps once derates and uncertainty are taken, their
   capture clocks cannot be delayed for hold from other starts, and the
   routed round cannot rebuild their buffer tree (`RSZ-0075`).
-- **Electrical**: 29 pins over the 320 ps slew limit at SS on run O6, 30
-  on run R's extraction, mostly the loads of one 46-load net. The routed
-  round's `repair_design` does not see them (wire-load models).
+- **Electrical**: 29 pins over the 320 ps slew limit at SS on run R,
+  mostly the loads of one 46-load net. The slew step of commit 7e1ee8f has
+  not been routed.
 - Each ECO round routes every net again. Keeping the unchanged nets' wires
   made millions of markers in the detailed router (runs K and O4).
 - **Size**: 179,851 routed cells on run O6 and 180,258 on run R, against
