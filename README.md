@@ -49,7 +49,7 @@ Run R runs the routed round a second time on run O6's database
 (`5_6_eco`, `5_7_vt`, now in the Makefile). That round first upsizes the
 clock buffers of the `u_decision` SRAMs, whose reads failed while their
 inputs had slack. Its sign-off run, still going when this was written,
-has read slack and electrical open and 24 checks passed, hold, lvs, drc,
+has read slack and electrical open and 20 checks passed so far, lvs, drc,
 power and ir among them. Setup misses by 20.4 ps at SS on 70 endpoints
 (0.43 ns), all from `disp_tvalid` into `u_disp_in`, against 25.1 ps on
 138 on run O6, and hold passes at every corner (+1.7 ps at FF). 29 pins
