@@ -1,7 +1,7 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run O2, the first after
+Whole runs of the sign-off command stand here: run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
 
@@ -11,7 +11,10 @@ Run R
 Run R (``runs/route.rst``) is run O6's flavor-round database through the
 second routed round and flavor round of commit 43cb2a0, finished and
 streamed. ``signoff run signoff/rbd.toml -j 12 --record`` started at 09:39
-in the clone, with the pending rows of run O6.
+in the clone, with the pending rows of run O6, and ended at 11:10;
+``runs/signoff.csv`` holds its figures. The verdict was ``SIGNOFF OPEN``:
+26 checks passed, slack and electrical stood open on their rows, and no
+check failed.
 
 =============  ========  ===================================================
 check          result    figure or cause
@@ -24,10 +27,20 @@ slack          open      setup -20.4 ps at SS, ``disp_tvalid`` to
 electrical     open      slew: 29 pins over 320 ps at SS (worst 396.1 ps at
                          ``_204503_/B``), 26 at TT, 27 at FF; capacitance
                          passes
+clocks         pass      port skew 36.2 ps at SS (core_clk), clock slew
+                         49.2 ps at TT
+lvs, drc       pass      (131 of 651 drc windows drawn)
+power          pass      103.0 mW at TT on the workload
+ir             pass      VDD 1.68%, VSS 1.78%
+others         pass      lock, size, design, structure, bench, coverage,
+                         placement, equiv, gatesim, mutants, crossings, rtl,
+                         grid, parasitics, corners, constrained,
+                         exceptions, sdc, macros, routing, goals
 =============  ========  ===================================================
 
-The own checks on run R's routed database and netlist, run beside it,
-passed: floorplan, slices (8,727 of 8,727), Vt (SLVT 7,810 of 180,258,
+The SRAM reads of ``u_decision``, the worst paths on run O6, no longer
+fail. The own checks on run R's routed database and netlist, run beside
+it, passed: floorplan, slices (8,727 of 8,727), Vt (SLVT 7,810 of 180,258,
 4.33%), scan shift (16 of 16 chains), four-state (1,215 samples, none
 unknown) and the deadline test (215,090 cycles).
 

@@ -12,7 +12,7 @@ AHB-Lite with an interrupt. The block is flat on ASAP7 at 1.0 GHz (SS,
 ![routed rbd](runs/route.png)
 
 The picture is the routed block of run O6 (drawn exactly as run O2's, since
-the cells it highlights have not moved since): the residual-strip macros in the
+the cells it highlights have not moved since; run R moved none of them either): the residual-strip macros in the
 west column, the path-cost and fourth strip macro east of the lane spine,
 the decision macros in two facing pairs, and the main units' cells
 highlighted, with the lane-slice registers as columns in the spine.
@@ -20,26 +20,16 @@ highlighted, with the lane-slice registers as columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run O6 (run N's databases through its first ECO round, then
-the routed ECO round of commit c284ffb and the flavor round as of commit
-8ceb155, see [runs/route.rst](runs/route.rst)). It read `SIGNOFF OPEN`:
-26 checks pass, clocks, lvs and drc included, and slack and electrical
-stand open on their rows in `signoff/pending`. No check failed. The own
-checks on run O6's routed database pass, the deadline test after the fix
-of commit 9c03b3b.
-Figures in the table come from run O6 unless a row names another run, and
-[runs/signoff.rst](runs/signoff.rst) holds the sign-off figures of each run.
+command is on run R (run O6's databases through a second routed ECO round
+and flavor round at commit 43cb2a0, see [runs/route.rst](runs/route.rst)).
+It read `SIGNOFF OPEN`: 26 checks pass, clocks, hold, lvs and drc
+included, and slack and electrical stand open on their rows in
+`signoff/pending`. No check failed. The own checks on run R's routed
+database and netlist pass. Figures in the table come from run R unless a
+row names another run, and [runs/signoff.rst](runs/signoff.rst) holds the
+sign-off figures of each run.
 
-Setup misses by 25.1 ps at SS on 138 endpoints. In a session on run O5's
-final database, which sign-off timed the same, 101 of them came from
-`disp_tvalid` into `u_disp_in` and 34 from the SRAM read paths of
-`u_decision`, whose SRAM clock pins are reached about 80 ps after the
-registers that capture the read. The worst path is one of the latter, an
-estimate, since the SRAMs have only a typical view. Hold passes at every
-corner in both modes. 29 pins are over the 320 ps slew limit at SS, most of them on
-two long nets that the ECO round's repair has not split.
-
-Since run O2, setup went from -79.1 ps to -25.1 ps and hold from
+Since run O2, setup went from -79.1 ps to -20.4 ps and hold from
 -11.2 ps to a pass. The routed ECO round guides its new nets on M2 to M5
 and repairs hold to 12 ps under a 20 ps setup margin, and the flavor round
 (`5_5_vt`) swaps cells between the three threshold-voltage flavors on the
@@ -48,9 +38,7 @@ routed block, which changes no wire.
 Run R runs the routed round a second time on run O6's database
 (`5_6_eco`, `5_7_vt`, now in the Makefile). That round first upsizes the
 clock buffers of the `u_decision` SRAMs, whose reads failed while their
-inputs had slack. Its sign-off run, still going when this was written,
-has read slack and electrical open and 20 checks passed so far, lvs, drc,
-power and ir among them. Setup misses by 20.4 ps at SS on 70 endpoints
+inputs had slack. Setup now misses by 20.4 ps at SS on 70 endpoints
 (0.43 ns), all from `disp_tvalid` into `u_disp_in`, against 25.1 ps on
 138 on run O6, and hold passes at every corner (+1.7 ps at FF). 29 pins
 are over the slew limit at SS, because the round's `repair_design` works
@@ -58,8 +46,7 @@ on wire-load models and does not read the extraction. A step that sizes
 the drivers from the extraction (commit 7e1ee8f) brought them all under
 320 ps in a session on run R's database; no routed run has used it yet. A
 bound on wire length for that repair (run Q) put 5,704 buffers on long
-nets and cost 93 ps once routed, so it is off. The own checks pass on run
-R's routed database and netlist.
+nets and cost 93 ps once routed, so it is off.
 
 Run P, `make signoff` in a clean clone of commit d49e35b, reproduced the
 figures of every stage of runs L and N up to the detailed route (the
@@ -81,26 +68,26 @@ that RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -25.1 ps WNS, -0.95 ns TNS at SS (138 endpoints, from the `u_decision` SRAM reads and `disp_tvalid`); run O2 -79.1 ps | run O6, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at SS, TT and FF in both modes; run O2 -11.2 ps at FF | run O6 |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 37.5 ps at SS (at most 50), clock slew 57.3 ps at TT, every item passes | run O6 |
-| electrical | Liberty and SDC limits | 29 pins over 320 ps of slew at SS (worst 406.1 ps), 27 at TT and FF, no capacitance miss; run O2 18 at SS | run O6 |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -20.4 ps WNS, -0.43 ns TNS at SS (70 endpoints, all from `disp_tvalid` into `u_disp_in`); run O6 -25.1 ps, run O2 -79.1 ps | run R, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at SS, TT and FF in both modes (+1.7 ps at FF); run O2 -11.2 ps at FF | run R |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 36.2 ps at SS (at most 50), clock slew 49.2 ps at TT, every item passes | run R |
+| electrical | Liberty and SDC limits | 29 pins over 320 ps of slew at SS (worst 396.1 ps), 26 at TT, 27 at FF, no capacitance miss | run R |
 | routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O5, 39 min) | runs N and O5, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run O6 |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run R |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run O6's routed netlist | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement and 179,851 routed (taps and fill aside); the sign-off size check passes logic cells at its bar of 150,000 | run O6 |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run R's routed netlist | tests/deadline.sh |
+| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement and 180,258 routed (taps and fill aside); the sign-off size check passes logic cells at its bar of 150,000 | run R |
 | outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.470 um (1.5026:1), core 304.398 x 201.150 um, 52.95% at the floorplan, 59.3% routed (23,949 um2 of cells, 12,146 um2 of macros) | run M, check_floorplan |
 | NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run M, check_floorplan |
-| SLVT share | at most 28% of cells | 4.30% routed | run O6, check_vt |
-| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run O6, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run O6, check_slices |
-| power | on the workload | 102.9 mW at TT (clock 14.6 mW, leakage 1.6 mW, SRAMs 53.9 mW as an estimate); run O2 103.4 mW | run O6 |
-| static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% (estimates, with 2.5 mW a macro) | run O6 |
+| SLVT share | at most 28% of cells | 4.33% routed | run R, check_vt |
+| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run R, scripts/scan_shift_test |
+| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run R, check_slices |
+| power | on the workload | 103.0 mW at TT (SRAMs as an estimate); run O6 102.9 mW | run R |
+| static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% (estimates, with 2.5 mW a macro) | run R |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run O6, sign-off gatesim |
-| four-state | no unknown control output after reset | 1,215 samples on run O6's routed netlist, 0 unknown | scripts/four_state_test |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run R, sign-off gatesim |
+| four-state | no unknown control output after reset | 1,215 samples on run R's routed netlist, 0 unknown | scripts/four_state_test |
 
 ## What is closed and what is open
 
@@ -118,7 +105,7 @@ Closed:
   figures at every stage as the runs that reused earlier databases (run
   P). The ECO rounds and the flavor rounds have run inside `make` (runs M
   to O6), though not yet from a clean checkout.
-- A routed, filled and streamed block (run O6) with hand-off views (LEF
+- A routed, filled and streamed block (run R) with hand-off views (LEF
   with the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
   session of its own, netlist, SDC), and a whole sign-off run on it in both
   modes at every corner. Every check but slack and electrical passes on
