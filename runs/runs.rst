@@ -293,11 +293,11 @@ detail; its figures after routing come from the sign-off run.
      - 0 router markers (17 iterations)
      - not recorded
    * - run R, second routed round on run O6 at 43cb2a0, no wire-length bound (route.rst, signoff.rst)
-     - second routed round, flavor round, finish, views, whole sign-off run
+     - second routed round, flavor round, finish, views, whole sign-off run (SIGNOFF OPEN)
      - 180,258 routed
-     - -20.3 on the flow's extraction after the flavor round (-20.4 routed)
-     - -429 (flow's extraction)
-     - +1.7 ps (flow's extraction)
+     - -20.4 (sign-off, SS); -20.3 on the flow's extraction
+     - -434 (sign-off)
+     - passes (+1.7 ps at FF, sign-off)
      - 0 (incremental)
-     - 0 router markers
-     - not recorded
+     - 0 router markers; sign-off drc and lvs pass
+     - 24,411 cells (sign-off)
