@@ -44,7 +44,9 @@ inputs had slack. Setup now misses by 20.4 ps at SS on 70 endpoints
 are over the slew limit at SS, because the round's `repair_design` works
 on wire-load models and does not read the extraction. A step that sizes
 the drivers from the extraction (commit 7e1ee8f) brought them all under
-320 ps in a session on run R's database; no routed run has used it yet. A
+320 ps in a session on run R's database. A third routed round with it
+(run S, not yet finished or signed off) read -17.1 ps of setup, +10.8 ps
+of hold and one slew pin over the limit on the flow's extraction. A
 bound on wire length for that repair (run Q) put 5,704 buffers on long
 nets and cost 93 ps once routed, so it is off.
 
@@ -119,8 +121,9 @@ Open:
   capture clocks cannot be delayed for hold from other starts, and the
   routed round cannot rebuild their buffer tree (`RSZ-0075`).
 - **Electrical**: 29 pins over the 320 ps slew limit at SS on run R,
-  mostly the loads of one 46-load net. The slew step of commit 7e1ee8f has
-  not been routed.
+  mostly the loads of one 46-load net. With the slew step of commit
+  7e1ee8f, run S's routed block has one pin over on the flow's extraction;
+  it has not been signed off.
 - Each ECO round routes every net again. Keeping the unchanged nets' wires
   made millions of markers in the detailed router (runs K and O4).
 - **Size**: 179,851 routed cells on run O6 and 180,258 on run R, against
