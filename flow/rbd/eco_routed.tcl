@@ -208,6 +208,8 @@ proc delay_failing_captures {threshold_ps margin_ps min_gain_ps} {
     lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   # hold slack at each failing D pin from any start but the register itself, whose own loop keeps its slack
+  # A path from the register names its output pin (QN) as the start, so the register is matched by its cell.
+  # Compared with CLK until commit 1c1010e, the own loop was never left out.
   set d_pins {}
   foreach {pin_name slack} $endpoints {
     if {[regexp {/D$} $pin_name]} { lappend d_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] }
@@ -222,7 +224,7 @@ proc delay_failing_captures {threshold_ps margin_ps min_gain_ps} {
   set holds {}
   foreach {end start slack} $hold_paths {
     set register [regsub {/D$} $end {}]
-    if {$start eq "$register/CLK"} continue
+    if {[regsub {/[^/]+$} $start {}] eq $register} continue
     if {![dict exists $holds $register] || $slack < [dict get $holds $register]} {
       dict set holds $register $slack
     }
@@ -317,6 +319,86 @@ proc delay_failing_captures {threshold_ps margin_ps min_gain_ps} {
   }
   puts [format "FLOW %d failing registers, %d allowing under %.0f ps: %d delayed behind %d buffers, %d leaves undone" \
     [dict size $limits] $skipped $min_gain_ps $moved $added $undone]
+}
+
+# give the failing capture registers hold slack from their other starts, so that their clock can come later
+# On run S's routed database the registers of u_disp_in's contexts that disp_tvalid failed by up to 17.1 ps had
+# over 400 ps of outgoing setup slack, but only 13 to 18 ps of hold slack from the configuration registers
+# (u_cdc.core_config), under the 40 ps that a clock buffer of their own asks of delay_failing_captures. A delay
+# cell in front of the gate input that such a hold path takes into the register's input cone, where the failing
+# setup path does not pass, delays only the other start. It is kept where that input keeps its setup slack.
+# Tried on run S's routed database (estimate, new nets unrouted): 68 delay cells, and delay_failing_captures then
+# gave 53 of 59 failing registers a later clock, setup -17.1 to -5.6 ps (TNS -307.9 to -46.2 ps).
+proc pad_capture_hold {threshold_ps min_outgoing_ps hold_target_ps setup_margin_ps rounds} {
+  set block [ord::get_db_block]
+  set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set delay_cells [get_lib_cells [lmap cell $cells {string cat */ $cell}]]
+  unset_dont_use $delay_cells
+  # the failing registers, and the pins of each one's worst setup path
+  set setup_pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $threshold_ps] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(.*)/D$} $end -> register]} continue
+    set pins {}
+    foreach point [get_property $path points] {
+      dict set pins [get_full_name [get_property $point pin]] 1
+    }
+    dict set setup_pins $register $pins
+  }
+  set registers {}
+  dict for {register pins} $setup_pins {
+    set outgoing 1e9
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} { set outgoing [expr {min($outgoing, $slack)}] }
+    }
+    if {$outgoing >= $min_outgoing_ps} { lappend registers $register }
+  }
+  puts "FLOW [dict size $setup_pins] failing registers, [llength $registers] with $min_outgoing_ps ps of outgoing setup slack"
+  set added 0
+  set short 0
+  for {set round 1} {$round <= $rounds && [llength $registers] > 0} {incr round} {
+    set d_pins [lmap register $registers {get_pins "$register/D"}]
+    # the input that each short hold path takes apart from the failing setup path
+    set loads {}
+    set short 0
+    foreach path [find_timing_paths -path_delay min -to $d_pins -group_path_count 1000000 -endpoint_path_count 20 \
+        -slack_max $hold_target_ps] {
+      set end [get_full_name [get_property $path endpoint]]
+      set register [regsub {/D$} $end {}]
+      set start [get_full_name [get_property $path startpoint]]
+      if {[regsub {/[^/]+$} $start {}] eq $register} continue
+      incr short
+      set pins [dict get $setup_pins $register]
+      set chosen ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] eq "input" && ![dict exists $pins $name] && ![regexp {/(D|CLK)$} $name]} {
+          set chosen $name
+        }
+      }
+      if {$chosen ne ""} {
+        set need [expr {$hold_target_ps - [get_property $path slack]}]
+        if {![dict exists $loads $chosen] || $need > [dict get $loads $chosen]} { dict set loads $chosen $need }
+      }
+    }
+    set inserted 0
+    dict for {name need} $loads {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_margin_ps} continue
+      set cell [expr {$need > 30.0 ? [lindex $cells 2] : ($need > 15.0 ? [lindex $cells 1] : [lindex $cells 0])}]
+      incr added
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_pad_${::to_stage}_$added \
+        -net_name hold_pad_${::to_stage}_net_$added
+    }
+    puts "FLOW hold padding round $round: $short hold paths under $hold_target_ps ps from other starts, $inserted delay cells"
+    if {$inserted == 0} break
+  }
+  set_dont_use $delay_cells
+  puts "FLOW $added delay cells pad the hold of failing capture registers"
 }
 
 # take the clock of an SRAM earlier when its reads fail and its inputs have slack
@@ -515,6 +597,7 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_stage_timing "after the clock repairs"
 advance_macro_clocks 10.0
+pad_capture_hold 0.0 40.0 45.0 60.0 3
 delay_failing_captures 0.0 10.0 30.0
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
