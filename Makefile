@@ -79,8 +79,20 @@ $(FLOW_BUILD)/5_6_eco.sha: $(FLOW_BUILD)/5_5_vt.sha FORCE
 $(FLOW_BUILD)/5_7_vt.sha: $(FLOW_BUILD)/5_6_eco.sha FORCE
 	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_6_eco.sha)
 
-$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_7_vt.sha FORCE
-	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_7_vt.sha)
+$(FLOW_BUILD)/5_8_eco.sha: $(FLOW_BUILD)/5_7_vt.sha FORCE
+	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_7_vt.sha)
+
+$(FLOW_BUILD)/5_9_vt.sha: $(FLOW_BUILD)/5_8_eco.sha FORCE
+	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_8_eco.sha)
+
+$(FLOW_BUILD)/5_10_eco.sha: $(FLOW_BUILD)/5_9_vt.sha FORCE
+	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_9_vt.sha)
+
+$(FLOW_BUILD)/5_11_vt.sha: $(FLOW_BUILD)/5_10_eco.sha FORCE
+	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_10_eco.sha)
+
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_11_vt.sha FORCE
+	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_11_vt.sha)
 
 $(FLOW_BUILD)/views.sha: $(FLOW_BUILD)/final.sha FORCE
 	$(call stamp,$(views_inputs),$(FLOW_BUILD)/final.sha)
@@ -121,7 +133,22 @@ $(FLOW_BUILD)/5_7_vt.odb: $(FLOW_BUILD)/5_7_vt.sha | $(FLOW_BUILD)/5_6_eco.odb
 	FLOW_VT_FROM=5_6_eco FLOW_VT_TO=5_7_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_7_vt.log
 	FLOW_VT_FROM=5_6_eco FLOW_VT_TO=5_7_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_7_vt.log
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_7_vt.odb
+# a third and a fourth routed round, each with its flavor round
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_8_eco.sha | $(FLOW_BUILD)/5_7_vt.odb
+	FLOW_ECO_FROM=5_7_vt FLOW_ECO_TO=5_8_eco $(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_8_eco.log
+
+$(FLOW_BUILD)/5_9_vt.odb: $(FLOW_BUILD)/5_9_vt.sha | $(FLOW_BUILD)/5_8_eco.odb
+	FLOW_VT_FROM=5_8_eco FLOW_VT_TO=5_9_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_9_vt.log
+	FLOW_VT_FROM=5_8_eco FLOW_VT_TO=5_9_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_9_vt.log
+
+$(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_10_eco.sha | $(FLOW_BUILD)/5_9_vt.odb
+	FLOW_ECO_FROM=5_9_vt FLOW_ECO_TO=5_10_eco $(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_10_eco.log
+
+$(FLOW_BUILD)/5_11_vt.odb: $(FLOW_BUILD)/5_11_vt.sha | $(FLOW_BUILD)/5_10_eco.odb
+	FLOW_VT_FROM=5_10_eco FLOW_VT_TO=5_11_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_11_vt.log
+	FLOW_VT_FROM=5_10_eco FLOW_VT_TO=5_11_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_11_vt.log
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_11_vt.odb
 	$(call stage,finish,final)
 
 # Each corner's timing view comes from a session of its own.
@@ -151,7 +178,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 finish: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/rbd.lef
 
-eco: $(FLOW_BUILD)/5_7_vt.odb
+eco: $(FLOW_BUILD)/5_11_vt.odb
 
 # whole rebuild to GDS and views, the sign-off command and the own checks
 # The sign-off run and the routed checks need the built block; the other steps run even after a failure, and
