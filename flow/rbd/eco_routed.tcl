@@ -597,8 +597,10 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_stage_timing "after the clock repairs"
 advance_macro_clocks 10.0
-pad_capture_hold 0.0 40.0 45.0 60.0 3
-delay_failing_captures 0.0 10.0 30.0
+# Registers within 10 ps of failing count as failing: on run T, 15 registers of u_disp_in that had passed on the
+# round's estimate failed by up to 8.2 ps once routed, none of them given a later clock.
+pad_capture_hold 10.0 40.0 45.0 60.0 3
+delay_failing_captures 10.0 10.0 30.0
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_stage_timing "after delaying failing captures"
