@@ -32,6 +32,8 @@ eco_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/clock_procs.
 vt_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/vt_routed.tcl $(FLOW_SDC)
 finish_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/finish.tcl $(FLOW_SDC)
 views_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/views.tcl $(FLOW_SDC)
+# the flavor stage of the last routed round, which finish starts from
+LAST_ROUTED := 5_13_vt
 
 # Each stage restarts only when the content of its inputs, or of an earlier stage's inputs, has changed.
 # A stamp holds their hashes and is rewritten only when they differ, so dates alone never rerun a stage.
@@ -67,32 +69,8 @@ $(FLOW_BUILD)/5_2_route.sha: $(FLOW_BUILD)/5_1_global_route.sha FORCE
 $(FLOW_BUILD)/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.sha FORCE
 	$(call stamp,$(eco_inputs),$(FLOW_BUILD)/5_2_route.sha)
 
-$(FLOW_BUILD)/5_4_eco.sha: $(FLOW_BUILD)/5_3_eco.sha FORCE
-	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_3_eco.sha)
-
-$(FLOW_BUILD)/5_5_vt.sha: $(FLOW_BUILD)/5_4_eco.sha FORCE
-	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_4_eco.sha)
-
-$(FLOW_BUILD)/5_6_eco.sha: $(FLOW_BUILD)/5_5_vt.sha FORCE
-	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_5_vt.sha)
-
-$(FLOW_BUILD)/5_7_vt.sha: $(FLOW_BUILD)/5_6_eco.sha FORCE
-	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_6_eco.sha)
-
-$(FLOW_BUILD)/5_8_eco.sha: $(FLOW_BUILD)/5_7_vt.sha FORCE
-	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_7_vt.sha)
-
-$(FLOW_BUILD)/5_9_vt.sha: $(FLOW_BUILD)/5_8_eco.sha FORCE
-	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_8_eco.sha)
-
-$(FLOW_BUILD)/5_10_eco.sha: $(FLOW_BUILD)/5_9_vt.sha FORCE
-	$(call stamp,$(eco_routed_inputs),$(FLOW_BUILD)/5_9_vt.sha)
-
-$(FLOW_BUILD)/5_11_vt.sha: $(FLOW_BUILD)/5_10_eco.sha FORCE
-	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_10_eco.sha)
-
-$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/5_11_vt.sha FORCE
-	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/5_11_vt.sha)
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/$(LAST_ROUTED).sha FORCE
+	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/$(LAST_ROUTED).sha)
 
 $(FLOW_BUILD)/views.sha: $(FLOW_BUILD)/final.sha FORCE
 	$(call stamp,$(views_inputs),$(FLOW_BUILD)/final.sha)
@@ -118,38 +96,32 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.sha | $(FLOW_BUILD)/5_1_glo
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sha | $(FLOW_BUILD)/5_2_route.odb
 	$(OPENROAD) -no_init -exit flow/rbd/eco.tcl 2>&1 | tee $(FLOW_BUILD)/5_3_eco.log
 
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.sha | $(FLOW_BUILD)/5_3_eco.odb
-	$(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_4_eco.log
+# The routed rounds, each on the wires of the stage before it: an ECO round on the extraction
+# (eco_routed.tcl), then a flavor round that swaps threshold-voltage flavors and changes no wire (vt_routed.tcl).
+# $(1) is the round's ECO stage, $(2) its flavor stage and $(3) the stage that it starts from.
+define routed_round
+$(FLOW_BUILD)/$(1).sha: $(FLOW_BUILD)/$(3).sha FORCE
+	$$(call stamp,$$(eco_routed_inputs),$(FLOW_BUILD)/$(3).sha)
 
-$(FLOW_BUILD)/5_5_vt.odb: $(FLOW_BUILD)/5_5_vt.sha | $(FLOW_BUILD)/5_4_eco.odb
-	FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_vt.log
-	FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_5_vt.log
+$(FLOW_BUILD)/$(2).sha: $(FLOW_BUILD)/$(1).sha FORCE
+	$$(call stamp,$$(vt_routed_inputs),$(FLOW_BUILD)/$(1).sha)
 
-# a second routed round and its flavor round, on the first one's result
-$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.sha | $(FLOW_BUILD)/5_5_vt.odb
-	FLOW_ECO_FROM=5_5_vt FLOW_ECO_TO=5_6_eco $(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_6_eco.log
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha | $(FLOW_BUILD)/$(3).odb
+	FLOW_ECO_FROM=$(3) FLOW_ECO_TO=$(1) $$(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log
 
-$(FLOW_BUILD)/5_7_vt.odb: $(FLOW_BUILD)/5_7_vt.sha | $(FLOW_BUILD)/5_6_eco.odb
-	FLOW_VT_FROM=5_6_eco FLOW_VT_TO=5_7_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_7_vt.log
-	FLOW_VT_FROM=5_6_eco FLOW_VT_TO=5_7_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_7_vt.log
+$(FLOW_BUILD)/$(2).odb: $(FLOW_BUILD)/$(2).sha | $(FLOW_BUILD)/$(1).odb
+	FLOW_VT_FROM=$(1) FLOW_VT_TO=$(2) FLOW_VT_STEP=choose $$(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/$(2).log
+	FLOW_VT_FROM=$(1) FLOW_VT_TO=$(2) FLOW_VT_STEP=apply $$(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/$(2).log
+endef
 
-# a third and a fourth routed round, each with its flavor round
-$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_8_eco.sha | $(FLOW_BUILD)/5_7_vt.odb
-	FLOW_ECO_FROM=5_7_vt FLOW_ECO_TO=5_8_eco $(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_8_eco.log
-
-$(FLOW_BUILD)/5_9_vt.odb: $(FLOW_BUILD)/5_9_vt.sha | $(FLOW_BUILD)/5_8_eco.odb
-	FLOW_VT_FROM=5_8_eco FLOW_VT_TO=5_9_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_9_vt.log
-	FLOW_VT_FROM=5_8_eco FLOW_VT_TO=5_9_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_9_vt.log
-
-$(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_10_eco.sha | $(FLOW_BUILD)/5_9_vt.odb
-	FLOW_ECO_FROM=5_9_vt FLOW_ECO_TO=5_10_eco $(OPENROAD) -no_init -exit flow/rbd/eco_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_10_eco.log
-
-$(FLOW_BUILD)/5_11_vt.odb: $(FLOW_BUILD)/5_11_vt.sha | $(FLOW_BUILD)/5_10_eco.odb
-	FLOW_VT_FROM=5_10_eco FLOW_VT_TO=5_11_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_11_vt.log
-	FLOW_VT_FROM=5_10_eco FLOW_VT_TO=5_11_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_11_vt.log
-
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/5_11_vt.odb
-	$(call stage,finish,final)
+# five routed rounds after the first ECO round (5_3_eco); LAST_ROUTED, above, names the last one
+$(eval $(call routed_round,5_4_eco,5_5_vt,5_3_eco))
+$(eval $(call routed_round,5_6_eco,5_7_vt,5_5_vt))
+$(eval $(call routed_round,5_8_eco,5_9_vt,5_7_vt))
+$(eval $(call routed_round,5_10_eco,5_11_vt,5_9_vt))
+$(eval $(call routed_round,5_12_eco,5_13_vt,5_11_vt))
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/$(LAST_ROUTED).odb
+	FLOW_FINISH_FROM=$(LAST_ROUTED) $(call stage,finish,final)
 
 # Each corner's timing view comes from a session of its own.
 $(FLOW_BUILD)/views/rbd.lef: $(FLOW_BUILD)/views.sha | $(FLOW_BUILD)/final.odb
@@ -178,7 +150,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 finish: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/rbd.lef
 
-eco: $(FLOW_BUILD)/5_11_vt.odb
+eco: $(FLOW_BUILD)/$(LAST_ROUTED).odb
 
 # whole rebuild to GDS and views, the sign-off command and the own checks
 # The sign-off run and the routed checks need the built block; the other steps run even after a failure, and
