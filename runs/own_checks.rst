@@ -197,15 +197,19 @@ band and an M8 wire of ``scan_mode``. On such a copy of run B's placement
 
 The third miss was the slice item, because that copy had no
 ``slices.tsv`` beside it. On run E's placed database (``build/flow_e/3_place.odb``) the check
-passed all 44 items, these two with no routed net. Neither item has run on a routed database
-of the full netlist, because none exists yet.
+passed all 44 items, these two with no routed net. On run T's routed database
+(``final.odb``, see ``runs/route.rst``) the check passed all 44 items, with 182,589 routed
+signal nets and none above M7 or on M7 inside a band.
 
 Open items
 ----------
 
-- The slice, Vt, floorplan and scan shift checks have run on placed
-  databases of the full netlist (runs B to E) but not on a routed one,
-  because none exists yet (``make check-routed``).
+- The slice, Vt, floorplan, scan shift, four-state and deadline checks
+  ran on run T's routed database and netlist (the commands of
+  ``make check-routed``, run directly in run T's clone) and all passed:
+  8,727 of 8,727 slice registers in place, SLVT 4.33% (7,824 of 180,526
+  cells), 44 floorplan items, 16 of 16 chains shifting, 1,215 four-state
+  samples with none unknown, and 215,090 cycles for the deadline.
 - RTL simulation is optimistic about X: an ``if`` on an unknown condition
   takes its ``else`` branch. A reset that is unknown in the first cycles
   can therefore look cleaner here than in a netlist. The gate-level runs

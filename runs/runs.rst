@@ -301,3 +301,21 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers; sign-off drc and lvs pass
      - 24,411 cells (sign-off)
+   * - run S, third routed round on run R at 7e1ee8f, slew step on the extraction (route.rst)
+     - third routed round, flavor round, finish, views; not signed off
+     - 180,374 routed
+     - -17.1 (flow's extraction)
+     - -308 (flow's extraction)
+     - +9.0 ps (flow's extraction)
+     - 0 (incremental)
+     - 0 router markers
+     - not recorded
+   * - run T, fourth routed round on run S at a1a6ce5, hold padding and later capture clocks (route.rst, signoff.rst)
+     - fourth routed round, flavor round, finish, views, whole sign-off run (slack open, electrical passes)
+     - 180,526 routed
+     - -8.3 (sign-off, SS); -8.2 on the flow's extraction
+     - -58 (sign-off)
+     - passes (+5.6 ps at FF, sign-off)
+     - 0 (incremental)
+     - 0 router markers; sign-off drc and lvs pass
+     - 24,433 cells (sign-off)

@@ -1,9 +1,49 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run R, run O6, run O2, the first after
+Whole runs of the sign-off command stand here: run T, run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run T
+-----
+
+Run T (``runs/route.rst``) is run S's flavor-round database through a
+fourth routed round at commit a1a6ce5 (hold padding of the failing capture
+registers, then a later clock for them) and its flavor round, finished
+and streamed. ``signoff run signoff/rbd.toml -j 12 --record`` started at
+14:42 in the clone, with the pending rows of run R, and ended at 16:11;
+``runs/signoff.csv`` holds its figures. The verdict was ``SIGNOFF FAIL``:
+26 checks passed, slack stood open on its row, and electrical failed only
+because nothing failed under its pending row any more ("remove the row");
+every electrical item passed. That row is removed.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -8.3 ps at SS, ``disp_tvalid`` to
+                         ``u_disp_in.g_context[1].p0_q[9]``; 15 endpoints,
+                         57.7 ps, all from ``disp_tvalid`` into context
+                         registers; TT +103.0 ps and FF +159.8 ps; hold
+                         passes at every corner in both modes (+5.6 ps at
+                         FF, +14.9 ps at SS)
+electrical     pass      (stale row) slew: no pin over 320 ps at any
+                         corner (worst ``place19315/A`` 305.1 ps at SS);
+                         capacitance: worst 21.4 fF of 23.04
+clocks         pass      port skew 38.7 ps at SS (core_clk, at most 50),
+                         clock slew 48.8 ps at TT
+lvs, drc       pass      (131 of 651 drc windows drawn)
+routing        pass      0 opens of 182,654 signal nets, 0 shorts, 0
+                         violations, nothing above M7
+power          pass      103.0 mW at TT on the workload
+ir             pass      VDD 1.68%, VSS 1.78%
+size           pass      133,173 logic cells (buffers and ties aside) at
+                         the check's bar of 150,000
+others         pass      lock, design, structure, bench, coverage,
+                         placement, equiv, gatesim, mutants, crossings, rtl,
+                         grid, parasitics, corners, constrained,
+                         exceptions, sdc, macros, goals
+=============  ========  ===================================================
 
 Run R
 -----
