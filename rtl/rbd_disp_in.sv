@@ -252,20 +252,50 @@ module rbd_disp_in
     end
   end
 
+  // The configuration waits in a staging copy on the map gate, which loads
+  // it in every cycle that a map's first beat can be taken, without waiting
+  // for disp_tvalid: its last load is the cycle of the handshake. The
+  // allocated context copies it in the next cycle, selected by the input
+  // register's first beat, so that disp_tvalid no longer selects the data of
+  // the four contexts' 648 registers (on run T's routed block all 15 failing
+  // setup endpoints were such registers). A context is read only once its
+  // map's rows have passed the lane pipeline, many cycles later.
+  logic [1:0]  staged_pair_q;
+  logic [15:0] staged_dmin_q;
+  logic [31:0] staged_k1_q;
+  logic [31:0] staged_k2_q;
+  logic [15:0] staged_cx_q;
+  logic [31:0] staged_lambda_q;
+  logic [31:0] staged_p0_q;
+  logic        map_gated_clk;
+
+  always_ff @(posedge map_gated_clk) begin
+    staged_pair_q <= disp_tid;
+    staged_dmin_q <= core_config[CFG_DMIN +: 16];
+    staged_k1_q <= core_config[CFG_K1 +: 32];
+    staged_k2_q <= core_config[CFG_K2 +: 32];
+    staged_cx_q <= core_config[CFG_CX +: 16];
+    staged_lambda_q <= core_config[CFG_LAMBDA +: 32];
+    staged_p0_q <= core_config[CFG_P0 +: 32];
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_context
     logic allocate;
+    logic copy;
     logic mark;
     logic gated_clk;
     assign allocate = handshake & map_first & (next_tag_q == 2'(n));
+    assign copy = input_valid_q & input_map_first_q & (input_tag_q == 2'(n));
     assign mark = input_valid_q & (input_tag_q == 2'(n)) & (input_errors_q != 4'd0);
 
     // The gate opens whenever this context could be allocated, without
-    // waiting for disp_tvalid, and allocate selects the data inside: the gate
-    // is clocked well ahead of its registers, and an enable through
-    // disp_tvalid missed setup at the gate on run F's global route.
+    // waiting for disp_tvalid, so that allocate can clear the errors inside,
+    // and in the cycle after the allocation for the copy: the gate is clocked
+    // well ahead of its registers, and an enable through disp_tvalid missed
+    // setup at the gate on run F's global route.
     rbd_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((ready_q & map_first & (next_tag_q == 2'(n))) | mark | reset),
+      .enable      ((ready_q & map_first & (next_tag_q == 2'(n))) | copy | mark | reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -279,16 +309,16 @@ module rbd_disp_in
     logic [31:0] lambda_q;
     logic [31:0] p0_q;
 
-    // take the configuration at the map's first beat
+    // take the configuration staged at the map's first beat
     always_ff @(posedge gated_clk) begin
-      if (allocate) begin
-        pair_q <= disp_tid;
-        dmin_q <= core_config[CFG_DMIN +: 16];
-        k1_q <= core_config[CFG_K1 +: 32];
-        k2_q <= core_config[CFG_K2 +: 32];
-        cx_q <= core_config[CFG_CX +: 16];
-        lambda_q <= core_config[CFG_LAMBDA +: 32];
-        p0_q <= core_config[CFG_P0 +: 32];
+      if (copy) begin
+        pair_q <= staged_pair_q;
+        dmin_q <= staged_dmin_q;
+        k1_q <= staged_k1_q;
+        k2_q <= staged_k2_q;
+        cx_q <= staged_cx_q;
+        lambda_q <= staged_lambda_q;
+        p0_q <= staged_p0_q;
       end
     end
 
@@ -332,7 +362,6 @@ module rbd_disp_in
   logic [7:0]   penalty_q;
   logic [63:0]  shift_table_q;
   logic         polarity;
-  logic         map_gated_clk;
 
   // The gate opens whenever a map's first beat can be taken, without
   // waiting for disp_tvalid, and the handshake selects the data inside: an
