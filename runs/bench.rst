@@ -67,6 +67,42 @@ says so:
        which can rewrite a few old words; no run found a traceback that
        reads such a word.
 
+On the RTL of commit cad1a5d (the configuration staged ahead of the
+contexts in ``u_disp_in``) the mutants check, run with
+``signoff run signoff/rbd.toml --only lock,design,bench,coverage,mutants``,
+caught 27 of 30 over all modules (2 proved equivalent, 1 set aside by
+rule and redrawn) and 16 of 20 in control logic (2 proved): 90% and 80%.
+The numbering follows the netlist, so it differs from the table above.
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Place
+     - Why it survives
+   * - 8, 15, 19
+     - as mutants 8, 15 and 19 above
+     - As above.
+   * - 100, 109
+     - ``rbd_score.sv`` line 81, stage enables of the scorer stuck at 1
+     - As mutants 99 and 107 above: the stage then loads every cycle, and
+       the next stage takes its output only with its valid bit.
+   * - 107
+     - ``rbd_reset_sync.sv`` line 44, ``scan_mode`` stuck at 1 in the core
+       reset's bypass
+     - The core reset then follows the pin without the synchronizer's
+       stages, so it rises and falls two cycles earlier; the bench holds
+       the pin low for the specification's reset length (``reset_all`` in
+       ``tb/rbd_tb.sv``) and starts traffic after it. Not proved.
+   * - 108
+     - ``rbd_decision.sv`` line 59, reset of the delay-line valid bits
+       stuck off
+     - As mutant 106 above: stale words drain into the macros within 20
+       cycles, and every row that a later traceback reads is written
+       again first. Not proved.
+
 The tests that catch mutants 0 and 1 depend on the current timing of the
 traceback (a wandering boundary seed, the sink stopped after 25 beats), so
 the mutants check is rerun whenever that timing changes. Runs from random

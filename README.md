@@ -46,18 +46,21 @@ their other starts, so that they can take a clock buffer of their own:
 that took run T from run S's -17.1 ps to -8.2 ps on the flow's
 extraction. The 15 registers that still fail had passed on the round's
 estimate by up to 10 ps, so commit 9739eec counts such registers as
-failing too; a fifth round with it (run U, on run T's database) is
-running and has not been read.
+failing too. A fifth round with it (run U, on run T's database) ran,
+but the machine was replaced before its figures were read, and its
+databases are gone with the build folders of every earlier run.
 
 Runs R, S and T each start from the run before; the Makefile now holds
 all five routed rounds (`5_4_eco` to `5_13_vt`), and a clean build has
-not yet run them at one commit. Run P, `make signoff` in a clean clone of
+not yet run them at one commit. Run V, `make signoff` in a clean clone of
+commit cad1a5d (the RTL change below), started at 17:03 on 25 December;
+its figures are in runs/route.rst as far as it has got. Run P, `make signoff` in a clean clone of
 commit d49e35b, reproduced the figures of every stage of runs L and N up
 to the detailed route (the netlist and the placement byte for byte).
 
 **RTL freeze** is declared at commit 364314b. From then on coverage runs
 in CI, and an RTL change needs a reason from a report, a review or a
-failing test. Three RTL changes have been made since, each for a miss
+failing test. Four RTL changes have been made since, each for a miss
 read in a report. Commit 16d1c7c opens the four context clock gates of
 `rtl/rbd_disp_in.sv` without waiting for `disp_tvalid` and computes the
 pending counts for both outcomes of the handshake; commit 6417324 does the
@@ -65,8 +68,16 @@ same for the map gate. In both, each register loads in exactly the cycles
 it did before. Commit 971e3f8 gives each of the twelve units that take the
 core reset its own copy of the synchronizer's last stage, all loaded from
 the stage before and so changing at the same edge, clocked on its leaf.
+Commit cad1a5d, for run T's sign-off slack (all 15 failing endpoints were
+`disp_tvalid` into the 648 context registers of `u_disp_in`), stages the
+map's configuration on the map gate in every cycle that a first beat can
+be taken, and copies it into the allocated context one cycle after the
+handshake, selected by the input register's first beat: `disp_tvalid` no
+longer selects the contexts' data, and a context holds the same value one
+cycle later than before, long before any unit reads it.
 The sign-off command's design, bench, coverage and mutants groups pass on
-that RTL.
+that RTL (commit cad1a5d: mutants 90% and 80%), as do the deadline test
+(215,090 cycles) and the four-state simulation.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -119,8 +130,10 @@ Open:
   `disp_tvalid` into context registers of `u_disp_in`. Their gated clocks
   reach them about 90 ps before the port budget's reference, and the
   registers that fail had passed on the last round's estimate, so they
-  were not given a later clock. Run U (a fifth round that counts
-  registers within 10 ps of failing) has not been read or signed off.
+  were not given a later clock. Commit cad1a5d takes `disp_tvalid` off
+  those registers' data in the RTL; no routed block of that RTL has been
+  timed yet. Run U (a fifth round that counts registers within 10 ps of
+  failing) was lost unread with its machine.
 - Each ECO round routes every net again. Keeping the unchanged nets' wires
   made millions of markers in the detailed router (runs K and O4).
 - **Size**: 180,526 routed cells on run T, against the 100,000 ceiling of
