@@ -590,6 +590,44 @@ proc remove_delay_buffers {paths span_um} {
   puts "FLOW [llength $removed] delay buffers removed from failing setup paths"
 }
 
+# check whether the block already meets the round's aims, as read on its extraction
+# Each round routes every net again (34 minutes on 10 threads for run T's) and moves the routes that were timed,
+# so a round whose start already meets every aim that it repairs for changes nothing: setup with
+# FLOW_ECO_DONE_SETUP_PS of margin (the flow's extraction read run T within 0.1 ps of sign-off), hold at every
+# corner read, no pin over the slew or capacitance limits, every register clock pin under the clock-slew
+# repair's threshold, and every port register within the port repair's distance of their mean arrival.
+proc round_aims_met {done_setup_ps clock_slew_ps port_ps} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set electrical [regexp -all {VIOLATED} $text]
+  set clock_worst 0.0
+  dict for {name worst} [clock_net_slews] {
+    set clock_worst [expr {max($clock_worst, $worst)}]
+  }
+  set arrivals {}
+  foreach name [port_registers] {
+    lappend arrivals [get_property [get_pins "$name/CLK"] arrival_max_rise]
+  }
+  set mean [average_of $arrivals]
+  set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
+  set met [expr {$setup >= $done_setup_ps && $hold >= 0.0 && $electrical == 0 && $clock_worst <= $clock_slew_ps
+    && $spread <= $port_ps}]
+  puts [format "FLOW round aims at the start: setup %.1f ps (aim %.1f), hold %.1f ps, %d slew or capacitance pins,\
+ clock pin slew %.1f ps (aim %.1f), port registers within %.1f ps of their mean (aim %.1f): %s" \
+    $setup $done_setup_ps $hold $electrical $clock_worst $clock_slew_ps $spread $port_ps [expr {$met ? "met" : "not met"}]]
+  return $met
+}
+
+# A block that meets them is written unchanged: the input database is copied, since a database written from
+# a session that has extracted its wires broke sign-off's drc (run O5, see vt_routed.tcl).
+set done_setup_ps [expr {[info exists ::env(FLOW_ECO_DONE_SETUP_PS)] ? $::env(FLOW_ECO_DONE_SETUP_PS) : 3.0}]
+if {[round_aims_met $done_setup_ps 56.0 40.0]} {
+  file copy -force $build_dir/$from_stage.odb $build_dir/$to_stage.odb
+  puts "FLOW the block meets the round's aims: $to_stage.odb is $from_stage.odb unchanged, nothing routed"
+  exit
+}
+
 # repair the clocks first, so that the timing repairs see the clock arrivals that stand
 repair_clock_slew 56.0 30
 delay_early_port_registers 40.0
