@@ -112,7 +112,9 @@ Closed:
 - The testbench, coverage, mutants and gate-level simulation, on the
   synthesized and on the final netlist.
 - CI within its 20-minute aim: the CI run of commit d49e35b, the first
-  with the quick placement of commit 3ebe1c4, passed in 684 seconds.
+  with the quick placement of commit 3ebe1c4, passed in 684 seconds, and
+  `.ci/run` on a clean clone of commit a14a44a, with an empty HOME and
+  beside run V's placement, passed in about 13 minutes.
 - `make signoff` from a clean checkout builds the block through synthesis,
   placement, the clock tree, global and detailed routing, with the same
   figures at every stage as the runs that reused earlier databases (run
