@@ -51,10 +51,16 @@ but the machine was replaced before its figures were read, and its
 databases are gone with the build folders of every earlier run.
 
 Runs R, S and T each start from the run before; the Makefile now holds
-all five routed rounds (`5_4_eco` to `5_13_vt`), and a clean build has
-not yet run them at one commit. Run V, `make signoff` in a clean clone of
-commit cad1a5d (the RTL change below), started at 17:03 on 25 December;
-its figures are in runs/route.rst as far as it has got. Run P, `make signoff` in a clean clone of
+all five routed rounds (`5_4_eco` to `5_13_vt`). Run V is `make signoff`
+in a clean clone, on the RTL of commit cad1a5d, which takes `disp_tvalid`
+off the contexts' data, and with the flow of commit 8ad5a82, whose routed
+round copies a block that already meets its aims instead of routing it
+again. Run V's tree stage read -2.5 ps against run P's -67.8 ps, and
+after its first routed round and flavor round the flow's extraction
+reads setup -6.7 ps (TNS -10.8 ps) and hold +0.2 ps, against run T's
+-8.2 ps after four rounds. These are the flow's figures, not sign-off's:
+run V had not finished its routed rounds, finish, views or sign-off run
+when this was written (runs/route.rst). Run P, `make signoff` in a clean clone of
 commit d49e35b, reproduced the figures of every stage of runs L and N up
 to the detailed route (the netlist and the placement byte for byte).
 
