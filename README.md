@@ -139,9 +139,12 @@ Open:
   reach them about 90 ps before the port budget's reference, and the
   registers that fail had passed on the last round's estimate, so they
   were not given a later clock. Commit cad1a5d takes `disp_tvalid` off
-  those registers' data in the RTL; no routed block of that RTL has been
-  timed yet. Run U (a fifth round that counts registers within 10 ps of
-  failing) was lost unread with its machine.
+  those registers' data in the RTL. Run V, a clean build of that RTL,
+  read -6.7 ps on the flow's extraction after its first routed round;
+  it has not been signed off. Run U (a fifth round that counts registers
+  within 10 ps of failing) was lost unread with its machine.
+- **Hold** on run V after its first routed round is +0.2 ps on the flow's
+  extraction, with no margin left; run T signed off at +5.6 ps.
 - Each ECO round routes every net again. Keeping the unchanged nets' wires
   made millions of markers in the detailed router (runs K and O4).
 - **Size**: 180,526 routed cells on run T, against the 100,000 ceiling of
@@ -149,8 +152,13 @@ Open:
   108,784 logic cells and 24,005 scan flops, hold repair 25,635 buffers,
   placement's repairs 10,086 and scan hold cells about 4,400.
 - `make signoff` has not yet run its ECO rounds, finish, views and
-  sign-off run from a clean checkout. Runs R to T each start from the run
-  before, at the commits named in runs/route.rst.
+  sign-off run from a clean checkout to the end. Run V has run the first
+  ECO round and the first routed round from a clean checkout; runs R to T
+  each start from the run before, at the commits named in runs/route.rst.
+  The whole build takes longer than one working session here (about two
+  and a half hours to the detailed route, then about an hour a routed
+  round that has to repair and route), so it is resumed from its last
+  finished stage where the build folder survives.
 
 ## Tools
 
