@@ -57,8 +57,9 @@ off the contexts' data, and with the flow of commit 8ad5a82, whose routed
 round copies a block that already meets its aims instead of routing it
 again. Run V's tree stage read -2.5 ps against run P's -67.8 ps, and
 after its first routed round and flavor round the flow's extraction
-reads setup -6.7 ps (TNS -10.8 ps) and hold +0.2 ps, against run T's
--8.2 ps after four rounds. These are the flow's figures, not sign-off's:
+read setup -6.7 ps and hold +0.2 ps, and after the second **setup +0.5 ps
+(TNS 0) and hold +4.9 ps**, with 5 pins over the slew limit, against run
+T's -8.2 ps after four rounds. These are the flow's figures, not sign-off's:
 run V had not finished its routed rounds, finish, views or sign-off run
 when this was written (runs/route.rst). Run P, `make signoff` in a clean clone of
 commit d49e35b, reproduced the figures of every stage of runs L and N up
@@ -140,11 +141,12 @@ Open:
   registers that fail had passed on the last round's estimate, so they
   were not given a later clock. Commit cad1a5d takes `disp_tvalid` off
   those registers' data in the RTL. Run V, a clean build of that RTL,
-  read -6.7 ps on the flow's extraction after its first routed round;
-  it has not been signed off. Run U (a fifth round that counts registers
+  read +0.5 ps on the flow's extraction after its second routed round,
+  with 5 pins over the slew limit; it has not been signed off. Run U (a fifth round that counts registers
   within 10 ps of failing) was lost unread with its machine.
-- **Hold** on run V after its first routed round is +0.2 ps on the flow's
-  extraction, with no margin left; run T signed off at +5.6 ps.
+- **Hold** on run V after its second routed round is +4.9 ps on the
+  flow's extraction (+0.2 ps after the first); run T signed off at
+  +5.6 ps.
 - Each ECO round routes every net again. Keeping the unchanged nets' wires
   made millions of markers in the detailed router (runs K and O4).
 - **Size**: 180,526 routed cells on run T, against the 100,000 ceiling of
@@ -153,7 +155,7 @@ Open:
   placement's repairs 10,086 and scan hold cells about 4,400.
 - `make signoff` has not yet run its ECO rounds, finish, views and
   sign-off run from a clean checkout to the end. Run V has run the first
-  ECO round and the first routed round from a clean checkout; runs R to T
+  ECO round and two routed rounds from a clean checkout; runs R to T
   each start from the run before, at the commits named in runs/route.rst.
   The whole build takes longer than one working session here (about two
   and a half hours to the detailed route, then about an hour a routed
