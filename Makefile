@@ -27,13 +27,14 @@ place_inputs := $(common_inputs) flow/lib/place.tcl flow/scan_stitch.tcl build/s
 cts_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/cts.tcl flow/rbd/clock.tcl flow/rbd/clock_procs.tcl $(FLOW_SDC)
 global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/lib/route.tcl $(FLOW_SDC)
 route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl
-eco_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion.tcl flow/rbd/eco.tcl $(FLOW_SDC)
 eco_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/clock_procs.tcl flow/rbd/eco_routed.tcl $(FLOW_SDC)
 vt_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/vt_routed.tcl $(FLOW_SDC)
 finish_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/finish.tcl $(FLOW_SDC)
 views_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/views.tcl $(FLOW_SDC)
 # the flavor stage of the last routed round, which finish starts from
-LAST_ROUTED := 5_13_vt
+# One routed round by default: with five, a clean make signoff took over eight hours (run V reached its third
+# round after five and a half); LAST_ROUTED=5_7_vt to 5_13_vt runs two to five rounds.
+LAST_ROUTED ?= 5_5_vt
 
 # Each stage restarts only when the content of its inputs, or of an earlier stage's inputs, has changed.
 # A stamp holds their hashes and is rewritten only when they differ, so dates alone never rerun a stage.
@@ -66,9 +67,6 @@ $(FLOW_BUILD)/5_1_global_route.sha: $(FLOW_BUILD)/4_cts.sha FORCE
 $(FLOW_BUILD)/5_2_route.sha: $(FLOW_BUILD)/5_1_global_route.sha FORCE
 	$(call stamp,$(route_inputs),$(FLOW_BUILD)/5_1_global_route.sha)
 
-$(FLOW_BUILD)/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.sha FORCE
-	$(call stamp,$(eco_inputs),$(FLOW_BUILD)/5_2_route.sha)
-
 $(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/$(LAST_ROUTED).sha FORCE
 	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/$(LAST_ROUTED).sha)
 
@@ -93,9 +91,6 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/5_1_global_route.sha | $(FLOW_
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.sha | $(FLOW_BUILD)/5_1_global_route.odb
 	FLOW_ROUTE_STEP=detail $(call stage,route,5_2_route)
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sha | $(FLOW_BUILD)/5_2_route.odb
-	$(OPENROAD) -no_init -exit flow/rbd/eco.tcl 2>&1 | tee $(FLOW_BUILD)/5_3_eco.log
-
 # The routed rounds, each on the wires of the stage before it: an ECO round on the extraction
 # (eco_routed.tcl), then a flavor round that swaps threshold-voltage flavors and changes no wire (vt_routed.tcl).
 # $(1) is the round's ECO stage, $(2) its flavor stage and $(3) the stage that it starts from.
@@ -114,8 +109,10 @@ $(FLOW_BUILD)/$(2).odb: $(FLOW_BUILD)/$(2).sha | $(FLOW_BUILD)/$(1).odb
 	FLOW_VT_FROM=$(1) FLOW_VT_TO=$(2) FLOW_VT_STEP=apply $$(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/$(2).log
 endef
 
-# five routed rounds after the first ECO round (5_3_eco); LAST_ROUTED, above, names the last one
-$(eval $(call routed_round,5_4_eco,5_5_vt,5_3_eco))
+# up to five routed rounds on the detailed route's wires; LAST_ROUTED, above, names the last one
+# The estimate-based ECO round that came first (eco.tcl, 5_3_eco) is gone: on run V it took 63 minutes and moved
+# routed setup from -81.8 ps to -76.3 ps and hold from -61.6 ps to -91.0 ps.
+$(eval $(call routed_round,5_4_eco,5_5_vt,5_2_route))
 $(eval $(call routed_round,5_6_eco,5_7_vt,5_5_vt))
 $(eval $(call routed_round,5_8_eco,5_9_vt,5_7_vt))
 $(eval $(call routed_round,5_10_eco,5_11_vt,5_9_vt))

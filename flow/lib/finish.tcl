@@ -4,7 +4,7 @@ source flow/lib/closure.tcl
 
 # read the routed block after its timing ECO
 # FLOW_FINISH_FROM names another stage, such as 5_2_route for a block measured before its ECO.
-set start_stage [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_13_vt"}]
+set start_stage [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_5_vt"}]
 read_stage_corners $start_stage {SS FF TT}
 
 # fill every row

@@ -1,8 +1,8 @@
 # rbd ECO on the routed wires
 
-# The first round (eco.tcl) repairs on the route stage's wires and then routes every net again, the clock nets
-# included, so its repairs were timed on routes that no longer stand. On run N that round ended at -54.1 ps of
-# hold at SS (the clock of u_ground arrived 35 ps later than on the wires it was repaired on) and 104 slew
+# An earlier first round (eco.tcl, removed) repaired on an estimate and then routed every net again, the clock
+# nets included, so its repairs were timed on routes that no longer stood. On run N that round ended at -54.1 ps
+# of hold at SS (the clock of u_ground arrived 35 ps later than on the wires it was repaired on) and 104 slew
 # misses on new wires. This round times the block as routed, repairs clock slew, port skew, slew, setup and
 # hold there, routes the changed nets globally, and routes the block in detail from the guides, so that the
 # other nets, the clock trees among them, follow the routes that were timed.
@@ -12,7 +12,7 @@ source flow/rbd/clock_procs.tcl
 
 # read the routed block at every corner that sign-off times
 # FLOW_ECO_FROM and FLOW_ECO_TO name other stages, for a further round on this round's result.
-set from_stage [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "5_3_eco"}]
+set from_stage [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "5_2_route"}]
 set to_stage [expr {[info exists ::env(FLOW_ECO_TO)] ? $::env(FLOW_ECO_TO) : "5_4_eco"}]
 read_stage_corners $from_stage {SS FF TT}
 release_port_buffers
