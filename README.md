@@ -196,7 +196,7 @@ took 12 minutes here, synthesis and the early sign-off run included.
 | `make check-placed` | floorplan, slice and Vt checks |
 | `make picture` | `runs/place.png` (`PICTURE_DB`, `PICTURE_OUT` for another database) |
 | `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
-| `make route`, `eco`, `finish`, `views` | detailed route, the ECO rounds (`5_3_eco.odb`, then five rounds on the routed wires, `5_4_eco.odb` to `5_12_eco.odb`), a flavor round after each routed round (`5_5_vt.odb` to `5_13_vt.odb`, no routing), `final.odb` and `final.gds`, hand-off views |
+| `make route`, `eco`, `finish`, `views` | detailed route, the ECO rounds on the routed wires (one by default, `5_4_eco.odb`; `LAST_ROUTED=5_7_vt` to `5_13_vt` for two to five, up to `5_12_eco.odb`), a flavor round after each (`5_5_vt.odb` to `5_13_vt.odb`, no routing), `final.odb` and `final.gds`, hand-off views |
 | `make check-routed` | floorplan, slice, Vt, scan shift, four-state and deadline checks on the routed database |
 | `make signoff` | the whole rebuild, the sign-off command and the own checks |
 
