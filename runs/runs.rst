@@ -320,7 +320,7 @@ detail; its figures after routing come from the sign-off run.
      - 0 router markers; sign-off drc and lvs pass
      - 24,433 cells (sign-off)
    * - run V, make signoff in a clean clone, RTL cad1a5d, flow 8ad5a82 (route.rst)
-     - second routed round and flavor round; third round running when recorded
+     - second routed round and flavor round; lost in its third round's detailed route with its machine
      - 177,518 routed
      - +0.5 (flow's extraction, after the second routed round); -31.3 at global route
      - 0 (flow's extraction)
