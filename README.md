@@ -50,18 +50,24 @@ failing too. A fifth round with it (run U, on run T's database) ran,
 but the machine was replaced before its figures were read, and its
 databases are gone with the build folders of every earlier run.
 
-Runs R, S and T each start from the run before; the Makefile now holds
-all five routed rounds (`5_4_eco` to `5_13_vt`). Run V is `make signoff`
+Runs R, S and T each start from the run before. Run V is `make signoff`
 in a clean clone, on the RTL of commit cad1a5d, which takes `disp_tvalid`
-off the contexts' data, and with the flow of commit 8ad5a82, whose routed
-round copies a block that already meets its aims instead of routing it
-again. Run V's tree stage read -2.5 ps against run P's -67.8 ps, and
-after its first routed round and flavor round the flow's extraction
-read setup -6.7 ps and hold +0.2 ps, and after the second **setup +0.5 ps
-(TNS 0) and hold +4.9 ps**, with 5 pins over the slew limit, against run
-T's -8.2 ps after four rounds. These are the flow's figures, not sign-off's:
-run V had not finished its routed rounds, finish, views or sign-off run
-when this was written (runs/route.rst). Run P, `make signoff` in a clean clone of
+off the contexts' data. Its tree stage read -2.5 ps against run P's
+-67.8 ps, and after its second routed round and flavor round the flow's
+extraction read **setup +0.5 ps (TNS 0) and hold +4.9 ps**, with 5 pins
+over the slew limit, against run T's -8.2 ps after four rounds. Those are
+the flow's figures, not sign-off's: run V was lost with its machine in its
+third round's detailed route, before finish, views or sign-off.
+
+A clean build with five routed rounds takes longer than one working
+session here, so since commit 79b6211 the Makefile runs one routed round
+and its flavor round by default (`LAST_ROUTED=5_5_vt`; two to five with
+`LAST_ROUTED=5_7_vt` to `5_13_vt`), starting on the detailed route's wires;
+the estimate-based ECO round before the detailed route is removed, since
+on run V it took 63 minutes and moved routed setup only from -81.8 ps to
+-76.3 ps while hold went from -61.6 ps to -91.0 ps. Run W is `make
+signoff` of that flow in a clean clone with an empty build folder; its
+record is in runs/route.rst. Run P, `make signoff` in a clean clone of
 commit d49e35b, reproduced the figures of every stage of runs L and N up
 to the detailed route (the netlist and the placement byte for byte).
 
@@ -126,7 +132,8 @@ Closed:
   placement, the clock tree, global and detailed routing, with the same
   figures at every stage as the runs that reused earlier databases (run
   P). The ECO rounds and the flavor rounds have run inside `make` (runs M
-  to O6), though not yet from a clean checkout.
+  to O6), and run V ran two routed rounds and their flavor rounds from a
+  clean checkout.
 - A routed, filled and streamed block (run T) with hand-off views (LEF
   with the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
   session of its own, netlist, SDC), and a whole sign-off run on it in both
@@ -153,14 +160,14 @@ Open:
   the limits. By a count of run S's final database, synthesis made
   108,784 logic cells and 24,005 scan flops, hold repair 25,635 buffers,
   placement's repairs 10,086 and scan hold cells about 4,400.
-- `make signoff` has not yet run its ECO rounds, finish, views and
-  sign-off run from a clean checkout to the end. Run V has run the first
-  ECO round and two routed rounds from a clean checkout; runs R to T
-  each start from the run before, at the commits named in runs/route.rst.
-  The whole build takes longer than one working session here (about two
-  and a half hours to the detailed route, then about an hour a routed
-  round that has to repair and route), so it is resumed from its last
-  finished stage where the build folder survives.
+- `make signoff` has not yet run to its end from a clean checkout. Run V
+  ran two routed rounds from a clean checkout and was lost in its third;
+  runs R to T each start from the run before, at the commits named in
+  runs/route.rst. The default build (one routed round) is about six hours
+  here: about two and three quarter hours to the detailed route, about an
+  hour and a half for the routed round, then finish, views and the
+  sign-off run. Where the build folder survives it is resumed from its
+  last finished stage.
 
 ## Tools
 
