@@ -11,11 +11,12 @@ AHB-Lite with an interrupt. The block is flat on ASAP7 at 1.0 GHz (SS,
 
 ![routed rbd](runs/route.png)
 
-The picture is the routed block of run O6 (drawn exactly as run O2's, since
-the cells it highlights have not moved since; runs R, S and T were not drawn): the residual-strip macros in the
-west column, the path-cost and fourth strip macro east of the lane spine,
-the decision macros in two facing pairs, and the main units' cells
-highlighted, with the lane-slice registers as columns in the spine.
+The picture is the routed block of run W (`final.odb` of `make signoff`
+in a clean clone of commit 11d9306, drawn by `flow/lib/picture.tcl`): the
+residual-strip macros in the west column, the path-cost and fourth strip
+macro east of the lane spine, the decision macros in two facing pairs, and
+the main units' cells highlighted, with the lane-slice registers as
+columns in the spine.
 
 ## Status
 
