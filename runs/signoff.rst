@@ -1,9 +1,65 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run T, run R, run O6, run O2, the first after
+Whole runs of the sign-off command stand here: run W, the first from a
+clean ``make signoff`` to its end, run T, run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run W
+-----
+
+Run W (``runs/route.rst``) is ``make signoff`` in a fresh clone of commit
+11d9306 with an empty build folder: synthesis of the RTL of commit cad1a5d,
+placement, tree, global and detailed route, one routed ECO round and its
+flavor round, finish, GDS and views. The sign-off step of the Makefile,
+``signoff run signoff/rbd.toml -j 8 --record --out build/signoff/rbd``,
+started at 09:18 with the pending rows of run T and ended at 10:49
+(5,408 s to its last check, ``routing``); ``runs/signoff.csv`` holds its
+figures. The verdict was ``SIGNOFF FAIL``: 25 checks passed, slack stood
+open on its row, and clocks and electrical failed. Rows for both are now
+in ``signoff/pending``.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -2.8 ps at SS, ``u_decision.queue_match[2][0]``
+                         to ``u_traceback.column[1]``; 7 endpoints, 10.9 ps;
+                         TT +104.7 ps, FF +153.2 ps; hold -6.3 ps at FF in
+                         both modes on 1 endpoint, the scan input of
+                         ``u_score.g_lane[6].word_4_q[2][10]`` from
+                         ``u_decision.g_line[0].stage_word[20]`` (+1.7 ps
+                         at TT, +11.4 ps at SS)
+electrical     fail      slew: 7 pins over 320 ps at SS (worst
+                         ``wire42485/A`` 470.6 ps), 4 at TT, 3 at FF, all
+                         inputs of wire buffers or their OAI21x1 drivers;
+                         ``bnd_tvalid`` is driven by an AND2x2 with no
+                         output buffer
+clocks         fail      clock slew 63.5 ps at TT (at most 60) on 6 of
+                         24,175 pins, worst
+                         ``u_decision.g_macro[0].g_entry[2].entry_word[5]``;
+                         port skew 41.5 ps at SS (core_clk, at most 50)
+lvs, drc       pass      (131 of 651 drc windows drawn)
+routing        pass      0 opens of 177,088 signal nets, 0 shorts, 0
+                         violations, nothing above M7
+power          pass      103.5 mW at TT on the workload
+ir             pass      VDD 1.66%, VSS 1.84%
+size           pass      133,600 logic cells (buffers and ties aside) at
+                         the check's bar of 150,000
+others         pass      lock, design, structure, bench, coverage,
+                         placement, equiv, gatesim, mutants, crossings, rtl,
+                         grid, parasitics, corners, constrained,
+                         exceptions, sdc, macros, goals
+=============  ========  ===================================================
+
+Against run T, which had four routed rounds, setup is 5.5 ps better and
+on the other paths (run T's 15 endpoints were all from ``disp_tvalid``,
+which commit cad1a5d takes off the context registers' data), while hold,
+slew and clock slew regressed: the routed round repairs them on the
+previous detailed route's extraction and then routes every net again, and
+with one round by default nothing repairs what the new routes change.
+The flow's own extraction after the flavor round read the same setup and
+hold figures as sign-off (-2.8 ps and -6.3 ps).
 
 Run T
 -----
