@@ -328,3 +328,12 @@ detail; its figures after routing come from the sign-off run.
      - 0
      - 0 router markers in every detailed route
      - not recorded
+   * - run W, make signoff in a clean clone of 11d9306, RTL cad1a5d, one routed round (route.rst, signoff.rst)
+     - synthesis to GDS, views and whole sign-off run (slack open, clocks and electrical fail) in one make signoff
+     - 174,960 routed
+     - -2.8 (sign-off, SS); -2.8 on the flow's extraction; -31.3 at global route
+     - -10.9 (sign-off)
+     - -6.3 ps at FF on 1 endpoint (sign-off)
+     - 0
+     - 0 router markers in both detailed routes; sign-off drc and lvs pass
+     - 24,090 cells (sign-off)

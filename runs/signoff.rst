@@ -44,7 +44,7 @@ routing        pass      0 opens of 177,088 signal nets, 0 shorts, 0
                          violations, nothing above M7
 power          pass      103.5 mW at TT on the workload
 ir             pass      VDD 1.66%, VSS 1.84%
-size           pass      133,600 logic cells (buffers and ties aside) at
+size           pass      about 133,600 logic cells (1.336e+05, buffers and ties aside) at
                          the check's bar of 150,000
 others         pass      lock, design, structure, bench, coverage,
                          placement, equiv, gatesim, mutants, crossings, rtl,

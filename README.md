@@ -21,21 +21,25 @@ columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run T (run S's databases through a fourth routed ECO round
-and flavor round at commit a1a6ce5, see [runs/route.rst](runs/route.rst)).
-It read `SIGNOFF FAIL`: 26 checks pass, clocks, hold, lvs, drc and every
-electrical item included; slack stands open on its row in
-`signoff/pending`; and electrical failed only because its pending row no
-longer covered any miss, so that row is removed. The own checks on run
-T's routed database and netlist pass. Figures in the table come from run
-T unless a row names another run, and [runs/signoff.rst](runs/signoff.rst)
-holds the sign-off figures of each run.
+command is on run W, `make signoff` in a clean clone of commit 11d9306
+with an empty build folder, which built the block from the RTL to GDS and
+views with one routed ECO round and ran the sign-off command, all in one
+`make` (see [runs/route.rst](runs/route.rst)). It read `SIGNOFF FAIL`:
+25 checks pass, lvs, drc, routing, power and ir included; slack stands
+open on its row in `signoff/pending`; clocks and electrical failed, and
+each now has a row there. Figures in the table come from run W unless a
+row names another run, and [runs/signoff.rst](runs/signoff.rst) holds the
+sign-off figures of each run.
 
-Setup misses by 8.3 ps at SS on 15 endpoints (57.7 ps in all), all from
-`disp_tvalid` into context registers of `u_disp_in`, whose gated clocks
-reach them about 90 ps before the port budget's reference; TT and FF pass.
-Since run O2 setup went from -79.1 ps to -8.3 ps and hold from -11.2 ps
-to a pass (+5.6 ps at FF).
+Setup misses by 2.8 ps at SS on 7 endpoints (10.9 ps in all), from
+`u_decision` queue registers into `u_traceback`, and hold by 6.3 ps at FF
+on one scan input in `u_score`. Clock slew reaches 63.5 ps at TT on 6
+pins (at most 60), 7 pins exceed the 320 ps slew limit at SS, and the
+`bnd_tvalid` output has no buffer. Run T, whose databases went through
+four routed rounds, passed clocks, hold and electrical and missed setup
+by 8.3 ps. Each routed round repairs on the previous route's extraction
+and then routes every net again, so with the one round that fits a
+session nothing repairs what the last route changes.
 
 The routed ECO round (`eco_routed.tcl`) times the block on its extracted
 wires, repairs clock slew, port skew, slew (from the extraction, since
@@ -51,14 +55,10 @@ failing too. A fifth round with it (run U, on run T's database) ran,
 but the machine was replaced before its figures were read, and its
 databases are gone with the build folders of every earlier run.
 
-Runs R, S and T each start from the run before. Run V is `make signoff`
-in a clean clone, on the RTL of commit cad1a5d, which takes `disp_tvalid`
-off the contexts' data. Its tree stage read -2.5 ps against run P's
--67.8 ps, and after its second routed round and flavor round the flow's
-extraction read **setup +0.5 ps (TNS 0) and hold +4.9 ps**, with 5 pins
-over the slew limit, against run T's -8.2 ps after four rounds. Those are
-the flow's figures, not sign-off's: run V was lost with its machine in its
-third round's detailed route, before finish, views or sign-off.
+Runs R, S and T each start from the run before. Run V, `make signoff` in
+a clean clone on the RTL of commit cad1a5d, read setup +0.5 ps and hold
++4.9 ps on the flow's extraction after its second routed round, and was
+lost with its machine in its third round.
 
 A clean build with five routed rounds takes longer than one working
 session here, so since commit 79b6211 the Makefile runs one routed round
@@ -67,8 +67,12 @@ and its flavor round by default (`LAST_ROUTED=5_5_vt`; two to five with
 the estimate-based ECO round before the detailed route is removed, since
 on run V it took 63 minutes and moved routed setup only from -81.8 ps to
 -76.3 ps while hold went from -61.6 ps to -91.0 ps. Run W is `make
-signoff` of that flow in a clean clone with an empty build folder; its
-record is in runs/route.rst. Run P, `make signoff` in a clean clone of
+signoff` of that flow in a clean clone with an empty build folder. It
+took 7 hours 3 minutes on this machine (03:47 to 10:50 for the sign-off
+run), of which 1 h 50 min to the tree, 1 h 31 min for global and
+detailed route, 1 h 36 min for the routed round, 33 min for its flavor
+round, finish and views, and 1 h 31 min for the
+sign-off run. Run P, `make signoff` in a clean clone of
 commit d49e35b, reproduced the figures of every stage of runs L and N up
 to the detailed route (the netlist and the placement byte for byte).
 
@@ -95,25 +99,25 @@ that RTL (commit cad1a5d: mutants 90% and 80%), as do the deadline test
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -8.3 ps WNS, -57.7 ps TNS at SS (15 endpoints, all from `disp_tvalid` into `u_disp_in`); TT +103.0 ps, FF +159.8 ps; run R -20.4 ps, run O2 -79.1 ps | run T, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at SS, TT and FF in both modes (+5.6 ps at FF, +14.9 ps at SS); run O2 -11.2 ps at FF | run T |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 38.7 ps at SS (at most 50), clock slew 48.8 ps at TT, every item passes | run T |
-| electrical | Liberty and SDC limits | every item passes: no pin over 320 ps of slew at any corner (worst 305.1 ps at SS), no capacitance miss; run R had 29 pins over | run T |
-| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (34 min on 10 threads) and after each ECO round's route (36 and, on run O5, 39 min; run T's fourth routed round 34 min); sign-off routing: 0 opens and 0 shorts in 182,654 signal nets | runs N, O5 and T, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run T |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -2.8 ps WNS, -10.9 ps TNS at SS (7 endpoints, `u_decision` queue registers into `u_traceback`); TT +104.7 ps, FF +153.2 ps; run T -8.3 ps, run O2 -79.1 ps | run W, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | -6.3 ps at FF in both modes on 1 endpoint (a scan input in `u_score`); +1.7 ps at TT, +11.4 ps at SS; run T passed (+5.6 ps at FF) | run W |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 41.5 ps at SS (at most 50) passes; clock slew 63.5 ps at TT on 6 pins of `u_decision` fails; run T passed at 48.8 ps | run W |
+| electrical | Liberty and SDC limits | fails: 7 pins over 320 ps of slew at SS (worst 470.6 ps), 4 at TT, 3 at FF, and `bnd_tvalid` without an output buffer; capacitance passes; run T passed every item | run W |
+| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (47 min on 10 threads) and after the routed round's route (44 min); sign-off routing: 0 opens and 0 shorts in 177,088 signal nets | run W, runs/route.rst |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run W |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run T's routed netlist | tests/deadline.sh |
-| size | about 50,000 placed instances, ceiling 100,000 | 144,152 at placement and 180,526 routed (taps and fill aside); the sign-off size check passes 133,173 logic cells (buffers and ties aside) at its bar of 150,000 | run T |
-| outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.470 um (1.5026:1), core 304.398 x 201.150 um, 52.95% at the floorplan, 59.3% routed (23,949 um2 of cells, 12,146 um2 of macros) | run M, check_floorplan |
-| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run M, check_floorplan |
-| SLVT share | at most 28% of cells | 4.33% routed | run T, check_vt |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run T's routed netlist | tests/deadline.sh, run T |
+| size | about 50,000 placed instances, ceiling 100,000 | 145,415 at placement and 174,960 routed (taps and fill aside); the sign-off size check passes 1.336e+05 logic cells (buffers and ties aside) at its bar of 150,000 | run W |
+| outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.740 um (1.5006:1), core 304.398 x 201.420 um, 53.01% at the floorplan, 24,090 um2 of cells and 12,146 um2 of macros routed | run W, check_floorplan, sign-off |
+| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run W, check_floorplan |
+| SLVT share | at most 28% of cells | 3.37% routed (5,895 of 174,960) | run W, check_vt |
 | scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run T, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run T, check_slices |
-| power | on the workload | 103.0 mW at TT (SRAMs as an estimate); run R 103.0 mW | run T |
-| static IR drop | 2% per rail | VDD 1.68%, VSS 1.78% (estimates, with 2.5 mW a macro) | run T |
+| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run W, check_slices |
+| power | on the workload | 103.5 mW at TT (SRAMs as an estimate); run T 103.0 mW | run W |
+| static IR drop | 2% per rail | VDD 1.66%, VSS 1.84% (estimates, with 2.5 mW a macro) | run W |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run T, sign-off gatesim |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run W, sign-off gatesim |
 | four-state | no unknown control output after reset | 1,215 samples on run T's routed netlist, 0 unknown | scripts/four_state_test |
 
 ## What is closed and what is open
@@ -129,46 +133,46 @@ Closed:
   with the quick placement of commit 3ebe1c4, passed in 684 seconds, and
   `.ci/run` on a clean clone of commit a14a44a, with an empty HOME and
   beside run V's placement, passed in about 13 minutes.
-- `make signoff` from a clean checkout builds the block through synthesis,
-  placement, the clock tree, global and detailed routing, with the same
-  figures at every stage as the runs that reused earlier databases (run
-  P). The ECO rounds and the flavor rounds have run inside `make` (runs M
-  to O6), and run V ran two routed rounds and their flavor rounds from a
-  clean checkout.
-- A routed, filled and streamed block (run T) with hand-off views (LEF
-  with the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
-  session of its own, netlist, SDC), and a whole sign-off run on it in both
-  modes at every corner. Every check but slack passes on it, hold,
-  electrical, clocks, routing, drc and lvs included, as do the own checks.
+- `make signoff` from a clean checkout (run W, commit 11d9306, with an
+  empty build folder) builds the block from the RTL through synthesis,
+  placement, the clock tree, global and detailed routing, one routed ECO
+  round and its flavor round, finish, GDS and hand-off views (LEF with
+  the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
+  session of its own, netlist, SDC), runs the whole sign-off command in
+  both modes at every corner, and then the own checks. Its stages up to
+  the routed round's repairs gave the same figures in two tries.
+- On run W's block lvs, drc, routing, power, ir, placement, size, equiv,
+  rtl, gatesim and every other check but slack, clocks and electrical
+  pass; runs R to T each started from the run before and are recorded
+  in runs/route.rst.
 
 Open:
 
-- **Setup** misses by 8.3 ps at SS on run T (15 endpoints), all from
-  `disp_tvalid` into context registers of `u_disp_in`. Their gated clocks
-  reach them about 90 ps before the port budget's reference, and the
-  registers that fail had passed on the last round's estimate, so they
-  were not given a later clock. Commit cad1a5d takes `disp_tvalid` off
-  those registers' data in the RTL. Run V, a clean build of that RTL,
-  read +0.5 ps on the flow's extraction after its second routed round,
-  with 5 pins over the slew limit; it has not been signed off. Run U (a fifth round that counts registers
-  within 10 ps of failing) was lost unread with its machine.
-- **Hold** on run V after its second routed round is +4.9 ps on the
-  flow's extraction (+0.2 ps after the first); run T signed off at
-  +5.6 ps.
-- Each ECO round routes every net again. Keeping the unchanged nets' wires
-  made millions of markers in the detailed router (runs K and O4).
-- **Size**: 180,526 routed cells on run T, against the 100,000 ceiling of
+- **Setup** misses by 2.8 ps at SS on run W (7 endpoints, 10.9 ps), from
+  `u_decision.queue_match` registers into `u_traceback.column`. Run T,
+  after four routed rounds on the RTL before commit cad1a5d, missed by
+  8.3 ps on 15 endpoints from `disp_tvalid`, which that commit takes off
+  the context registers' data; no run W endpoint starts at `disp_tvalid`.
+- **Hold** misses by 6.3 ps at FF on one scan input in `u_score` (run W),
+  where run T passed at +5.6 ps.
+- **Clocks and electrical** fail on run W: clock slew 63.5 ps at TT on 6
+  pins (at most 60), 7 pins over the 320 ps slew limit at SS, and
+  `bnd_tvalid` driven by logic with no output buffer, since the flow
+  buffers input ports only. Run T passed both checks after four routed
+  rounds.
+- Each ECO round repairs on the last route's extraction and then routes
+  every net again, so what the new routes change is left to the next
+  round. Keeping the unchanged nets' wires made millions of markers in
+  the detailed router (runs K and O4). With one round by default, run W
+  ends a few picoseconds and a few pins short. A second round
+  (`LAST_ROUTED=5_7_vt`) adds about an hour and a half.
+- **Size**: 174,960 routed cells on run W, against the 100,000 ceiling of
   the limits. By a count of run S's final database, synthesis made
   108,784 logic cells and 24,005 scan flops, hold repair 25,635 buffers,
   placement's repairs 10,086 and scan hold cells about 4,400.
-- `make signoff` has not yet run to its end from a clean checkout. Run V
-  ran two routed rounds from a clean checkout and was lost in its third;
-  runs R to T each start from the run before, at the commits named in
-  runs/route.rst. The default build (one routed round) is about six hours
-  here: about two and three quarter hours to the detailed route, about an
-  hour and a half for the routed round, then finish, views and the
-  sign-off run. Where the build folder survives it is resumed from its
-  last finished stage.
+- **Build time**: run W's `make signoff` took over 7 hours here, close to
+  a working session's length, so any further round or stage has to come
+  out of that time or be resumed from the surviving build folder.
 
 ## Tools
 
