@@ -106,19 +106,19 @@ that RTL (commit cad1a5d: mutants 90% and 80%), as do the deadline test
 | routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (47 min on 10 threads) and after the routed round's route (44 min); sign-off routing: 0 opens and 0 shorts in 177,088 signal nets | run W, runs/route.rst |
 | DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run W |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run T's routed netlist | tests/deadline.sh, run T |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run W's routed netlist | tests/deadline.sh, run W |
 | size | about 50,000 placed instances, ceiling 100,000 | 145,415 at placement and 174,960 routed (taps and fill aside); the sign-off size check passes 1.336e+05 logic cells (buffers and ties aside) at its bar of 150,000 | run W |
 | outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.740 um (1.5006:1), core 304.398 x 201.420 um, 53.01% at the floorplan, 24,090 um2 of cells and 12,146 um2 of macros routed | run W, check_floorplan, sign-off |
 | NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run W, check_floorplan |
 | SLVT share | at most 28% of cells | 3.37% routed (5,895 of 174,960) | run W, check_vt |
-| scan | 16 chains | 16 chains of 1,498 to 1,499 flops traced, and all 16 shift a pattern on the routed netlist | run T, scripts/scan_shift_test |
+| scan | 16 chains | 16 chains of 1,508 to 1,509 flops traced, and all 16 shift a pattern on the routed netlist | run W, scripts/scan_shift_test |
 | lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run W, check_slices |
 | power | on the workload | 103.5 mW at TT (SRAMs as an estimate); run T 103.0 mW | run W |
 | static IR drop | 2% per rail | VDD 1.66%, VSS 1.84% (estimates, with 2.5 mW a macro) | run W |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run W, sign-off gatesim |
-| four-state | no unknown control output after reset | 1,215 samples on run T's routed netlist, 0 unknown | scripts/four_state_test |
+| four-state | no unknown control output after reset | 1,215 samples on run W's routed netlist, 0 unknown | run W, scripts/four_state_test |
 
 ## What is closed and what is open
 
@@ -143,7 +143,9 @@ Closed:
   the routed round's repairs gave the same figures in two tries.
 - On run W's block lvs, drc, routing, power, ir, placement, size, equiv,
   rtl, gatesim and every other check but slack, clocks and electrical
-  pass; runs R to T each started from the run before and are recorded
+  pass, as do all the own checks (floorplan, slices, Vt share, scan
+  shift, four-state and deadline), run by the same `make signoff`, which
+  ended at 11:01 with status 2 for the sign-off verdict; runs R to T each started from the run before and are recorded
   in runs/route.rst.
 
 Open:
