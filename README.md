@@ -145,8 +145,8 @@ Closed:
   rtl, gatesim and every other check but slack, clocks and electrical
   pass, as do all the own checks (floorplan, slices, Vt share, scan
   shift, four-state and deadline), run by the same `make signoff`, which
-  ended at 11:01 with status 2 for the sign-off verdict; runs R to T each started from the run before and are recorded
-  in runs/route.rst.
+  ended at 11:01 with status 2 for the sign-off verdict. Runs R to T each
+  started from the run before and are recorded in runs/route.rst.
 
 Open:
 
