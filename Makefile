@@ -12,7 +12,7 @@ FLOW_NETLIST ?= build/synth/rbd.v
 FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
-.PHONY: synth floorplan place check-floorplan picture cts global-route route finish views signoff eco FORCE
+.PHONY: synth floorplan place check-floorplan picture cts global-route route finish views signoff eco fix FORCE
 
 # synthesis
 synth:
@@ -29,12 +29,16 @@ global_route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/congestion
 route_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/route.tcl
 eco_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/clock_procs.tcl flow/rbd/eco_routed.tcl $(FLOW_SDC)
 vt_routed_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/vt_routed.tcl $(FLOW_SDC)
+fix_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/clock_procs.tcl flow/rbd/eco_routed.tcl flow/rbd/vt_routed.tcl \
+  flow/rbd/eco_fix.tcl $(FLOW_SDC)
 finish_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/finish.tcl $(FLOW_SDC)
 views_inputs := $(common_inputs) flow/lib/closure.tcl flow/lib/views.tcl $(FLOW_SDC)
-# the flavor stage of the last routed round, which finish starts from
+# the flavor stage of the last routed round, which the fix round starts from
 # One routed round by default: with five, a clean make signoff took over eight hours (run V reached its third
 # round after five and a half); LAST_ROUTED=5_7_vt to 5_13_vt runs two to five rounds.
 LAST_ROUTED ?= 5_5_vt
+# the flavor stage of the fix round that follows the last routed round, which finish starts from
+FINISH_FROM := 5_15_vt
 
 # Each stage restarts only when the content of its inputs, or of an earlier stage's inputs, has changed.
 # A stamp holds their hashes and is rewritten only when they differ, so dates alone never rerun a stage.
@@ -67,8 +71,8 @@ $(FLOW_BUILD)/5_1_global_route.sha: $(FLOW_BUILD)/4_cts.sha FORCE
 $(FLOW_BUILD)/5_2_route.sha: $(FLOW_BUILD)/5_1_global_route.sha FORCE
 	$(call stamp,$(route_inputs),$(FLOW_BUILD)/5_1_global_route.sha)
 
-$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/$(LAST_ROUTED).sha FORCE
-	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/$(LAST_ROUTED).sha)
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/$(FINISH_FROM).sha FORCE
+	$(call stamp,$(finish_inputs),$(FLOW_BUILD)/$(FINISH_FROM).sha)
 
 $(FLOW_BUILD)/views.sha: $(FLOW_BUILD)/final.sha FORCE
 	$(call stamp,$(views_inputs),$(FLOW_BUILD)/final.sha)
@@ -117,8 +121,25 @@ $(eval $(call routed_round,5_6_eco,5_7_vt,5_5_vt))
 $(eval $(call routed_round,5_8_eco,5_9_vt,5_7_vt))
 $(eval $(call routed_round,5_10_eco,5_11_vt,5_9_vt))
 $(eval $(call routed_round,5_12_eco,5_13_vt,5_11_vt))
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/$(LAST_ROUTED).odb
-	FLOW_FINISH_FROM=$(LAST_ROUTED) $(call stage,finish,final)
+
+# the fix round on the last routed round's wires: the few edits that its misses need, routing only the changed
+# nets (eco_fix.tcl), then a flavor round on its wires, from which finish starts
+$(FLOW_BUILD)/5_14_fix.sha: $(FLOW_BUILD)/$(LAST_ROUTED).sha FORCE
+	$(call stamp,$(fix_inputs),$(FLOW_BUILD)/$(LAST_ROUTED).sha)
+
+$(FLOW_BUILD)/5_15_vt.sha: $(FLOW_BUILD)/5_14_fix.sha FORCE
+	$(call stamp,$(vt_routed_inputs),$(FLOW_BUILD)/5_14_fix.sha)
+
+$(FLOW_BUILD)/5_14_fix.odb: $(FLOW_BUILD)/5_14_fix.sha | $(FLOW_BUILD)/$(LAST_ROUTED).odb
+	FLOW_FIX_FROM=$(LAST_ROUTED) FLOW_FIX_TO=5_14_fix FLOW_FIX_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/eco_fix.tcl 2>&1 | tee $(FLOW_BUILD)/5_14_fix.log
+	FLOW_FIX_FROM=$(LAST_ROUTED) FLOW_FIX_TO=5_14_fix FLOW_FIX_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/eco_fix.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_14_fix.log
+
+$(FLOW_BUILD)/5_15_vt.odb: $(FLOW_BUILD)/5_15_vt.sha | $(FLOW_BUILD)/5_14_fix.odb
+	FLOW_VT_FROM=5_14_fix FLOW_VT_TO=5_15_vt FLOW_VT_STEP=choose $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(FLOW_BUILD)/5_15_vt.log
+	FLOW_VT_FROM=5_14_fix FLOW_VT_TO=5_15_vt FLOW_VT_STEP=apply $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(FLOW_BUILD)/5_15_vt.log
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
+	FLOW_FINISH_FROM=$(FINISH_FROM) $(call stage,finish,final)
 
 # Each corner's timing view comes from a session of its own.
 $(FLOW_BUILD)/views/rbd.lef: $(FLOW_BUILD)/views.sha | $(FLOW_BUILD)/final.odb
@@ -148,6 +169,7 @@ finish: $(FLOW_BUILD)/final.odb
 views: $(FLOW_BUILD)/views/rbd.lef
 
 eco: $(FLOW_BUILD)/$(LAST_ROUTED).odb
+fix: $(FLOW_BUILD)/$(FINISH_FROM).odb
 
 # whole rebuild to GDS and views, the sign-off command and the own checks
 # The sign-off run and the routed checks need the built block; the other steps run even after a failure, and
