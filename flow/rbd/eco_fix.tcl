@@ -450,6 +450,55 @@ proc buffer_long_nets {limit_ps} {
   puts "FLOW $added long nets given a buffer halfway"
 }
 
+# buffer the long wires of failing setup paths
+# The setup repair cannot buffer on the extraction (RSZ-0075: no estimate for the new wires), and on run X the one
+# path left after the fix round and its flavor round (-1.7 ps at SS, u_decision.queue_match[2][0] to
+# u_traceback.column[1]) had 69.4 ps in one wire: OR3x4 _159664_ driving 29.9 fF at 217.9 ps of slew into AO21x2
+# _159666_. Each wire on a path under the margin whose delay, from the driver's output to the load pin, is at least
+# min_wire_ps gets a buffer for that load alone, halfway between driver and load, which halves the wire on the path
+# and takes the load's share of the capacitance off the driver.
+proc buffer_failing_wires {margin_ps min_wire_ps} {
+  set block [ord::get_db_block]
+  set wires {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input"} {
+        lassign $previous out_pin out_arrival
+        set wire [expr {$arrival - $out_arrival}]
+        set name [get_full_name $pin]
+        if {$wire >= $min_wire_ps && (![dict exists $wires $name] || [lindex [dict get $wires $name] 1] < $wire)} {
+          dict set wires $name [list [get_full_name $out_pin] $wire]
+        }
+      }
+      set previous [expr {[get_property $pin direction] eq "output" ? [list $pin $arrival] : ""}]
+    }
+  }
+  set added 0
+  dict for {name found} $wires {
+    lassign $found driver_name wire
+    set load [get_pins $name]
+    set net [get_nets -of_objects $load]
+    if {[get_property $net name] eq "" || [llength [get_ports -quiet -of_objects $net]] > 0} continue
+    set load_iterm [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
+    set driver_iterm [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $driver_name]]
+    if {$load_iterm eq "NULL" || $driver_iterm eq "NULL" || [[$load_iterm getNet] getSigType] eq "CLOCK"} continue
+    lassign [$driver_iterm getAvgXY] found x0 y0
+    lassign [$load_iterm getAvgXY] found x1 y1
+    incr added
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load -buffer_name "setup_${::to_stage}_wire_$added" \
+      -net_name "setup_${::to_stage}_wire_net_$added"
+    set buffer [net_driver [$load_iterm getNet]]
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "FLOW wire from %s to %s, %.1f ps on a failing path: %s added halfway, %.1f um from the driver" \
+      $driver_name $name $wire [$buffer getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2000.0}]]
+  }
+  puts "FLOW $added wires of failing setup paths given a buffer"
+}
+
 set ::split_buffers 0
 set ::slew_twins 0
 buffer_logic_outputs
@@ -466,9 +515,24 @@ report_stage_timing "after the slew repairs"
 # every cell that the flavor round could swap, and 68.5 ps of it was one wire: OR3x4 _159664_ driving 29.2 fF to
 # AO21x2 _159666_ at 215 ps of slew. Sizing acts on such a path; the new nets that buffering would give have no
 # parasitics until routed, so the repair reads them low, and the flavor round after this one times them as routed.
+# FLOW_FIX_SIZING_ONLY=1 leaves out pin swaps and buffering: on run X pin swaps moved 7 nets onto other pins,
+# whose new routes took the estimate's +6.4 ps to -13.2 ps, and in a trial of a second fix round on run X's fixed
+# block a pin swap crashed in the global router's callback (addDirtyNet), and with pin swaps off a rebuffer crashed
+# in makeBufferedNetGroute. On run W's block the first session then resized 51 cells and read +0.9 ps.
 set setup_margin [expr {[info exists ::env(FLOW_FIX_SETUP_MARGIN)] ? $::env(FLOW_FIX_SETUP_MARGIN) : 5}]
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -max_passes 100
+set setup_options {}
+if {[info exists ::env(FLOW_FIX_SIZING_ONLY)] && $::env(FLOW_FIX_SIZING_ONLY)} {
+  set setup_options {-skip_pin_swap -skip_buffering}
+}
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning {*}$setup_options -max_passes 100
 report_stage_timing "after setup repair"
+# FLOW_FIX_WIRE_PS (off unless set) gives a buffer to each wire of at least that many ps on a path under the margin.
+# In its one trial, on run W's block, it found no such wire after the setup repair, where run W's worst path had a
+# 69.4 ps wire, so its reading of the path points (arrival taken as ps) is in doubt and has not been checked.
+if {[info exists ::env(FLOW_FIX_WIRE_PS)] && $::env(FLOW_FIX_WIRE_PS) > 0} {
+  buffer_failing_wires $setup_margin $::env(FLOW_FIX_WIRE_PS)
+  report_stage_timing "after buffering the long wires of failing paths"
+}
 
 # repair hold in function and in scan shift, with the delay cells freed, at a small margin
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
