@@ -205,14 +205,15 @@ Open items
 ----------
 
 - The slice, Vt, floorplan, scan shift, four-state and deadline checks
-  ran on run W's routed database and netlist, as the last step of its
-  ``make signoff`` from a clean clone, and all passed: 8,727 of 8,727
-  slice registers in place, SLVT 3.37% (5,895 of 174,960 cells), 44
-  floorplan items with 177,023 routed signal nets and none above M7 or on
-  M7 inside a band, 16 of 16 chains (1,508 to 1,509 flops) shifting,
-  1,215 four-state samples with none unknown, and 215,090 cycles for the
-  deadline on the routed netlist and on the RTL. On run T's routed
-  database they had passed too (SLVT 4.33%, 7,824 of 180,526 cells).
+  ran on run X's routed database and netlist (the fix round on run W's
+  block, ``runs/route.rst``), as the last step of its ``make signoff``,
+  and all passed: 8,727 of 8,727 slice registers in place, SLVT 3.39%
+  (5,925 of 174,997 cells), 44 floorplan items with 177,060 routed signal
+  nets and none above M7 or on M7 inside a band, 16 of 16 chains (1,508
+  to 1,509 flops) shifting, 1,215 four-state samples with none unknown,
+  and 215,090 cycles for the deadline on the routed netlist and on the
+  RTL. On run W's routed database they had passed too (SLVT 3.37%, 5,895
+  of 174,960 cells), and on run T's (SLVT 4.33%, 7,824 of 180,526 cells).
 - RTL simulation is optimistic about X: an ``if`` on an unknown condition
   takes its ``else`` branch. A reset that is unknown in the first cycles
   can therefore look cleaner here than in a netlist. The gate-level runs

@@ -337,3 +337,12 @@ detail; its figures after routing come from the sign-off run.
      - 0
      - 0 router markers in both detailed routes; sign-off drc and lvs pass
      - 24,090 cells (sign-off)
+   * - run X, fix round of 4ae1f31 on run W's 5_5_vt, then make signoff in run W's clone (route.rst, signoff.rst)
+     - fix round and its flavor round, finish, views, whole sign-off run (slack open; clocks, electrical and hold pass)
+     - 174,997 routed
+     - -1.7 (sign-off, SS, 1 endpoint); -1.7 on the flow's extraction
+     - -1.7 (sign-off)
+     - passes (+0.5 ps at FF, sign-off)
+     - 0 (incremental)
+     - 0 router markers (104 nets routed); sign-off drc and lvs pass
+     - 24,096 cells (sign-off)

@@ -1,10 +1,63 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run W, the first from a
-clean ``make signoff`` to its end, run T, run R, run O6, run O2, the first after
+Whole runs of the sign-off command stand here: run X, the fix round on
+run W's routed block, run W, the first from a clean ``make signoff`` to its
+end, run T, run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run X
+-----
+
+Run X (``runs/route.rst``) is run W's clone and build folder at commit
+4ae1f31: the fix round and its flavor round on run W's ``5_5_vt.odb``,
+then ``make signoff`` in the same clone, whose stamps left synthesis (an
+identical netlist) to ``5_15_vt`` as they were and ran finish, GDS, views,
+the sign-off run and the own checks. The sign-off step,
+``signoff run signoff/rbd.toml -j 8 --record --out build/signoff/rbd``,
+started at 14:02 with run W's pending rows and ended at 15:40 (5,888 s to
+its last check, ``routing``); ``runs/signoff.csv`` holds its figures. The
+verdict was ``SIGNOFF FAIL``: 25 checks passed, slack stood open on its
+row, and clocks and electrical failed only because nothing failed under
+their pending rows any more ("remove the row"): every clocks and every
+electrical item passed. Both rows are removed.
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -1.7 ps at SS on 1 endpoint,
+                         ``u_decision.g_macro[2].u_sram.u_macro/rd_out[4]``
+                         to ``u_traceback.column[1]``; TT +106.3 ps, FF
+                         +154.2 ps; hold passes at every corner in both
+                         modes: +0.5 ps at FF, +9.0 ps at TT, +19.4 ps at SS
+electrical     pass      every item; worst slew 290.2 ps at SS
+                         (``wire42499/A``, at most 320); no port meets logic
+                         without a buffer
+clocks         pass      every item; clock slew 49.8 ps at TT (at most 60);
+                         port skew 41.8 ps at SS (core_clk, at most 50)
+lvs, drc       pass      (131 of 651 drc windows drawn)
+routing        pass      0 opens of 177,125 signal nets, 0 shorts, 0
+                         violations, nothing above M7
+power          pass      103.5 mW at TT on the workload
+ir             pass      VDD 1.66%, VSS 1.84%
+size           pass      1.336e+05 logic cells (buffers and ties aside) at
+                         the check's bar of 150,000
+others         pass      lock, design, structure, bench, coverage,
+                         placement, equiv, gatesim, mutants, crossings, rtl,
+                         grid, parasitics, corners, constrained,
+                         exceptions, sdc, macros, goals
+=============  ========  ===================================================
+
+Against run W, the fix round took hold from -6.3 ps to +0.5 ps at FF,
+clock slew from 63.5 ps to 49.8 ps at TT, the worst slew pin from
+470.6 ps to 290.2 ps at SS, and gave ``bnd_tvalid`` its output buffer;
+setup went from -2.8 ps on 7 endpoints to -1.7 ps on one. The view
+sessions of the same build read sign-off's setup at SS (-1.7 ps) and its
+hold at each corner (+19.4 ps at SS, +9.0 ps at TT, +0.5 ps at FF); their
+setup at TT and FF (+117.2 ps, +162.0 ps) is higher than sign-off's
+(+106.3 ps, +154.2 ps), and the reason was not read. The flow's flavor
+round had read -1.7 ps and +0.5 ps.
 
 Run W
 -----

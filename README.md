@@ -11,8 +11,8 @@ AHB-Lite with an interrupt. The block is flat on ASAP7 at 1.0 GHz (SS,
 
 ![routed rbd](runs/route.png)
 
-The picture is the routed block of run W (`final.odb` of `make signoff`
-in a clean clone of commit 11d9306, drawn by `flow/lib/picture.tcl`): the
+The picture is the routed block of run X (`final.odb`, drawn by
+`flow/lib/picture.tcl`; at this size it is the same file as run W's): the
 residual-strip macros in the west column, the path-cost and fourth strip
 macro east of the lane spine, the decision macros in two facing pairs, and
 the main units' cells highlighted, with the lane-slice registers as
@@ -21,25 +21,44 @@ columns in the spine.
 ## Status
 
 The block is **not signed off**. The last whole run of the sign-off
-command is on run W, `make signoff` in a clean clone of commit 11d9306
-with an empty build folder, which built the block from the RTL to GDS and
-views with one routed ECO round and ran the sign-off command, all in one
-`make` (see [runs/route.rst](runs/route.rst)). It read `SIGNOFF FAIL`:
-25 checks pass, lvs, drc, routing, power and ir included; slack stands
-open on its row in `signoff/pending`; clocks and electrical failed, and
-each now has a row there. Figures in the table come from run W unless a
-row names another run, and [runs/signoff.rst](runs/signoff.rst) holds the
-sign-off figures of each run.
+command is on run X: the fix round of commit 4ae1f31 on run W's routed
+block, then `make signoff` in the same clone and build folder, which left
+synthesis to the routed rounds as they were (their inputs unchanged) and
+ran finish, GDS, views, the sign-off command and the own checks (see
+[runs/route.rst](runs/route.rst)). It read `SIGNOFF FAIL`: 25 checks pass,
+lvs, drc, routing, power and ir included; slack stands open on its row in
+`signoff/pending`; clocks and electrical failed only because nothing
+failed under their pending rows any more, and those rows are now removed.
+Figures in the table come from run X unless a row names another run, and
+[runs/signoff.rst](runs/signoff.rst) holds the sign-off figures of each
+run.
 
-Setup misses by 2.8 ps at SS on 7 endpoints (10.9 ps in all), from
-`u_decision` queue registers into `u_traceback`, and hold by 6.3 ps at FF
-on one scan input in `u_score`. Clock slew reaches 63.5 ps at TT on 6
-pins (at most 60), 7 pins exceed the 320 ps slew limit at SS, and the
-`bnd_tvalid` output has no buffer. Run T, whose databases went through
-four routed rounds, passed clocks, hold and electrical and missed setup
-by 8.3 ps. Each routed round repairs on the previous route's extraction
-and then routes every net again, so with the one round that fits a
-session nothing repairs what the last route changes.
+What is left is setup at SS: -1.7 ps on one endpoint, an SRAM read of
+`u_decision.g_macro[2]` into `u_traceback.column[1]`, of which 69 ps is
+one wire from OR3x4 `_159664_`. Hold passes at every corner in both
+modes (+0.5 ps at FF), clock slew is 49.8 ps at TT (at most 60), no pin
+is over the slew limit, and `bnd_tvalid` has its output buffer.
+
+Run W, `make signoff` in a clean clone of commit 11d9306 with an empty
+build folder, built the block from the RTL to GDS and views with one
+routed ECO round and ran the sign-off command, all in one `make`; it
+missed setup by 2.8 ps on 7 endpoints and hold by 6.3 ps at FF, clock
+slew reached 63.5 ps at TT, 7 pins exceeded the slew limit, and
+`bnd_tvalid` had no output buffer. Each routed round repairs on the
+previous route's extraction and then routes every net again, so nothing
+repaired what the last route changed. The fix round (`eco_fix.tcl`,
+commit 4ae1f31) follows the last routed round: it chooses a few edits on
+the extraction (output buffers for logic-driven ports, clock-leaf splits,
+slew resizing and halfway buffers, setup sizing, hold delay cells),
+applies them in a session of its own, legalizes only the changed cells
+and routes only the changed nets over every other net's wires. On run W's
+block it routed its 104 changed nets with 0 markers in 15 minutes, and
+the whole round with its flavor round took 42 minutes. A clean `make
+signoff` of commit 4ae1f31 or later, with the fix round in it, has not
+been run; run X reused run W's stages up to the routed round under
+matching stamps. Later commits add two options to the fix round, both off
+unless set (`FLOW_FIX_SIZING_ONLY`, `FLOW_FIX_WIRE_PS`), so the default
+round is still the one that run X ran.
 
 The routed ECO round (`eco_routed.tcl`) times the block on its extracted
 wires, repairs clock slew, port skew, slew (from the extraction, since
@@ -99,26 +118,26 @@ that RTL (commit cad1a5d: mutants 90% and 80%), as do the deadline test
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -2.8 ps WNS, -10.9 ps TNS at SS (7 endpoints, `u_decision` queue registers into `u_traceback`); TT +104.7 ps, FF +153.2 ps; run T -8.3 ps, run O2 -79.1 ps | run W, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | -6.3 ps at FF in both modes on 1 endpoint (a scan input in `u_score`); +1.7 ps at TT, +11.4 ps at SS; run T passed (+5.6 ps at FF) | run W |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 41.5 ps at SS (at most 50) passes; clock slew 63.5 ps at TT on 6 pins of `u_decision` fails; run T passed at 48.8 ps | run W |
-| electrical | Liberty and SDC limits | fails: 7 pins over 320 ps of slew at SS (worst 470.6 ps), 4 at TT, 3 at FF, and `bnd_tvalid` without an output buffer; capacitance passes; run T passed every item | run W |
-| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (47 min on 10 threads) and after the routed round's route (44 min); sign-off routing: 0 opens and 0 shorts in 177,088 signal nets | run W, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run W |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -1.7 ps WNS and TNS at SS (1 endpoint, a `u_decision` SRAM read into `u_traceback.column[1]`); TT +106.3 ps, FF +154.2 ps; run W -2.8 ps on 7 endpoints, run T -8.3 ps | run X, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at every corner in both modes: +0.5 ps at FF, +9.0 ps at TT, +19.4 ps at SS; run W -6.3 ps at FF | run X |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | passes: clock slew 49.8 ps at TT, port skew 41.8 ps at SS; run W 63.5 ps of clock slew | run X |
+| electrical | Liberty and SDC limits | passes: worst slew 290.2 ps at SS (at most 320), capacitance within limits, every output port buffered; run W had 7 slew pins and `bnd_tvalid` unbuffered | run X |
+| routing | no overflow, then detailed route clean | 0 overflow at global route, 0 DRC markers after the detailed route (47 min on 10 threads), the routed round's route (44 min) and the fix round's route of 104 nets (15 min); sign-off routing: 0 opens and 0 shorts in 177,125 signal nets | runs W and X, runs/route.rst |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run X |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run W's routed netlist | tests/deadline.sh, run W |
-| size | about 50,000 placed instances, ceiling 100,000 | 145,415 at placement and 174,960 routed (taps and fill aside); the sign-off size check passes 1.336e+05 logic cells (buffers and ties aside) at its bar of 150,000 | run W |
-| outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.740 um (1.5006:1), core 304.398 x 201.420 um, 53.01% at the floorplan, 24,090 um2 of cells and 12,146 um2 of macros routed | run W, check_floorplan, sign-off |
-| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run W, check_floorplan |
-| SLVT share | at most 28% of cells | 3.37% routed (5,895 of 174,960) | run W, check_vt |
-| scan | 16 chains | 16 chains of 1,508 to 1,509 flops traced, and all 16 shift a pattern on the routed netlist | run W, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run W, check_slices |
-| power | on the workload | 103.5 mW at TT (SRAMs as an estimate); run T 103.0 mW | run W |
-| static IR drop | 2% per rail | VDD 1.66%, VSS 1.84% (estimates, with 2.5 mW a macro) | run W |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles, on the RTL and on run X's routed netlist | tests/deadline.sh, run X |
+| size | about 50,000 placed instances, ceiling 100,000 | 145,415 at placement and 174,997 routed (taps and fill aside); the sign-off size check passes 1.336e+05 logic cells (buffers and ties aside) at its bar of 150,000 | run X |
+| outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.740 um (1.5006:1), core 304.398 x 201.420 um, 53.01% at the floorplan, 24,096 um2 of cells and 12,146 um2 of macros routed | run X, check_floorplan, sign-off |
+| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run X, check_floorplan |
+| SLVT share | at most 28% of cells | 3.39% routed (5,925 of 174,997) | run X, check_vt |
+| scan | 16 chains | 16 chains of 1,508 to 1,509 flops traced, and all 16 shift a pattern on the routed netlist | run X, scripts/scan_shift_test |
+| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run X, check_slices |
+| power | on the workload | 103.5 mW at TT (SRAMs as an estimate); run W 103.5 mW | run X |
+| static IR drop | 2% per rail | VDD 1.66%, VSS 1.84% (estimates, with 2.5 mW a macro) | run X |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% | sign-off mutants |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run W, sign-off gatesim |
-| four-state | no unknown control output after reset | 1,215 samples on run W's routed netlist, 0 unknown | run W, scripts/four_state_test |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run X, sign-off gatesim |
+| four-state | no unknown control output after reset | 1,215 samples on run X's routed netlist, 0 unknown | run X, scripts/four_state_test |
 
 ## What is closed and what is open
 
@@ -140,41 +159,43 @@ Closed:
   the NoC bands open, Liberty and SPEF at SS, TT and FF, each from a
   session of its own, netlist, SDC), runs the whole sign-off command in
   both modes at every corner, and then the own checks. Its stages up to
-  the routed round's repairs gave the same figures in two tries.
-- On run W's block lvs, drc, routing, power, ir, placement, size, equiv,
-  rtl, gatesim and every other check but slack, clocks and electrical
-  pass, as do all the own checks (floorplan, slices, Vt share, scan
-  shift, four-state and deadline), run by the same `make signoff`, which
-  ended at 11:01 with status 2 for the sign-off verdict. Runs R to T each
-  started from the run before and are recorded in runs/route.rst.
+  the routed round's repairs gave the same figures in two tries. Since
+  commit 4ae1f31 the Makefile adds the fix round and its flavor round
+  before finish; run X ran them and everything after them under `make`.
+- On run X's block every check but slack passes: lvs, drc, routing,
+  power, ir, clocks, electrical, placement, size, equiv, rtl, gatesim and
+  the rest, as do the own checks (floorplan, slices, Vt share, scan
+  shift, four-state and deadline), run by the same `make signoff`.
+  Hold, clock slew, slew and the output buffer of `bnd_tvalid`, open on
+  run W, are closed by the fix round.
 
 Open:
 
-- **Setup** misses by 2.8 ps at SS on run W (7 endpoints, 10.9 ps), from
-  `u_decision.queue_match` registers into `u_traceback.column`. Run T,
-  after four routed rounds on the RTL before commit cad1a5d, missed by
-  8.3 ps on 15 endpoints from `disp_tvalid`, which that commit takes off
-  the context registers' data; no run W endpoint starts at `disp_tvalid`.
-- **Hold** misses by 6.3 ps at FF on one scan input in `u_score` (run W),
-  where run T passed at +5.6 ps.
-- **Clocks and electrical** fail on run W: clock slew 63.5 ps at TT on 6
-  pins (at most 60), 7 pins over the 320 ps slew limit at SS, and
-  `bnd_tvalid` driven by logic with no output buffer, since the flow
-  buffers input ports only. Run T passed both checks after four routed
-  rounds.
-- Each ECO round repairs on the last route's extraction and then routes
-  every net again, so what the new routes change is left to the next
-  round. Keeping the unchanged nets' wires made millions of markers in
-  the detailed router (runs K and O4). With one round by default, run W
-  ends a few picoseconds and a few pins short. A second round
-  (`LAST_ROUTED=5_7_vt`) adds about an hour and a half.
-- **Size**: 174,960 routed cells on run W, against the 100,000 ceiling of
+- **Setup** misses by 1.7 ps at SS on one endpoint (run X), an SRAM read
+  of `u_decision.g_macro[2]` into `u_traceback.column[1]`, with 69 ps in
+  one wire from OR3x4 `_159664_` to AO21x2 `_159666_`. The fix round's
+  setup repair read +6.4 ps on its estimate, but its 7 pin swaps and the
+  resized cell's nets were routed again, and the flavor round after it
+  started at -13.2 ps and ended at -1.7 ps. Sizing alone
+  (`FLOW_FIX_SIZING_ONLY=1`) read +0.9 ps on run W's block before
+  routing; its routed result has not been read. A buffer on that wire is
+  the next step; the option written for it (`FLOW_FIX_WIRE_PS`) found no
+  such wire in its one trial, which puts its reading of the path in
+  doubt.
+- **Hold** passes with +0.5 ps at FF, a thin margin.
+- A second fix round on run X's fixed block crashed in `repair_timing`
+  (the global router's callbacks, from a pin swap and from a rebuffer);
+  the one round of the Makefile starts from the routed round's block,
+  where the same calls ran.
+- **Clean build**: no clean `make signoff` has run with the fix round;
+  run X reused run W's stages up to `5_5_vt` under stamps that matched
+  their inputs, with synthesis giving the same netlist.
+- **Size**: 174,997 routed cells on run X, against the 100,000 ceiling of
   the limits. By a count of run S's final database, synthesis made
   108,784 logic cells and 24,005 scan flops, hold repair 25,635 buffers,
   placement's repairs 10,086 and scan hold cells about 4,400.
 - **Build time**: run W's `make signoff` took over 7 hours here, close to
-  a working session's length, so any further round or stage has to come
-  out of that time or be resumed from the surviving build folder.
+  a working session's length; the fix round adds about 40 minutes.
 
 ## Tools
 
@@ -210,7 +231,7 @@ took 12 minutes here, synthesis and the early sign-off run included.
 | `make check-placed` | floorplan, slice and Vt checks |
 | `make picture` | `runs/place.png` (`PICTURE_DB`, `PICTURE_OUT` for another database) |
 | `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
-| `make route`, `eco`, `finish`, `views` | detailed route, the ECO rounds on the routed wires (one by default, `5_4_eco.odb`; `LAST_ROUTED=5_7_vt` to `5_13_vt` for two to five, up to `5_12_eco.odb`), a flavor round after each (`5_5_vt.odb` to `5_13_vt.odb`, no routing), `final.odb` and `final.gds`, hand-off views |
+| `make route`, `eco`, `fix`, `finish`, `views` | detailed route, the ECO rounds on the routed wires (one by default, `5_4_eco.odb`; `LAST_ROUTED=5_7_vt` to `5_13_vt` for two to five, up to `5_12_eco.odb`), a flavor round after each (`5_5_vt.odb` to `5_13_vt.odb`, no routing), the fix round that routes only the nets it changes and its flavor round (`5_14_fix.odb`, `5_15_vt.odb`), `final.odb` and `final.gds`, hand-off views |
 | `make check-routed` | floorplan, slice, Vt, scan shift, four-state and deadline checks on the routed database |
 | `make signoff` | the whole rebuild, the sign-off command and the own checks |
 
