@@ -346,3 +346,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers (104 nets routed); sign-off drc and lvs pass
      - 24,096 cells (sign-off)
+   * - run Y, the fix round with sizing alone on run W's 5_5_vt, scratch build folder (route.rst)
+     - fix round and its flavor round's first session; no finish, views or sign-off run
+     - 174,997 routed
+     - +0.6 (flow's extraction)
+     - 0 (flow's extraction)
+     - +0.6 ps (flow's extraction)
+     - 0 (incremental)
+     - 0 router markers (135 nets routed)
+     - not recorded

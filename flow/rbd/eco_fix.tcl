@@ -515,13 +515,16 @@ report_stage_timing "after the slew repairs"
 # every cell that the flavor round could swap, and 68.5 ps of it was one wire: OR3x4 _159664_ driving 29.2 fF to
 # AO21x2 _159666_ at 215 ps of slew. Sizing acts on such a path; the new nets that buffering would give have no
 # parasitics until routed, so the repair reads them low, and the flavor round after this one times them as routed.
-# FLOW_FIX_SIZING_ONLY=1 leaves out pin swaps and buffering: on run X pin swaps moved 7 nets onto other pins,
-# whose new routes took the estimate's +6.4 ps to -13.2 ps, and in a trial of a second fix round on run X's fixed
-# block a pin swap crashed in the global router's callback (addDirtyNet), and with pin swaps off a rebuffer crashed
-# in makeBufferedNetGroute. On run W's block the first session then resized 51 cells and read +0.9 ps.
+# Pin swaps and buffering are left out unless FLOW_FIX_SIZING_ONLY is 0. On run X, with them, the repair read
+# +6.4 ps on its estimate (one cell resized, 7 pin swaps), the nets on the swapped pins were routed again, and the
+# flavor round after the round started at -13.2 ps and ended at -1.7 ps, which sign-off read too. Without them
+# (trial run Y, on the same block), the repair resized 51 cells (17 larger, 34 to a faster flavor) and read
+# +0.9 ps, and the flavor round after the routed round read setup +0.6 ps and hold +0.6 ps. In a trial of a
+# second fix round on run X's fixed block, a pin swap crashed in the global router's callback (addDirtyNet),
+# and with pin swaps off a rebuffer crashed in makeBufferedNetGroute.
 set setup_margin [expr {[info exists ::env(FLOW_FIX_SETUP_MARGIN)] ? $::env(FLOW_FIX_SETUP_MARGIN) : 5}]
 set setup_options {}
-if {[info exists ::env(FLOW_FIX_SIZING_ONLY)] && $::env(FLOW_FIX_SIZING_ONLY)} {
+if {![info exists ::env(FLOW_FIX_SIZING_ONLY)] || $::env(FLOW_FIX_SIZING_ONLY)} {
   set setup_options {-skip_pin_swap -skip_buffering}
 }
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning {*}$setup_options -max_passes 100

@@ -37,7 +37,12 @@ What is left is setup at SS: -1.7 ps on one endpoint, an SRAM read of
 `u_decision.g_macro[2]` into `u_traceback.column[1]`, of which 69 ps is
 one wire from OR3x4 `_159664_`. Hold passes at every corner in both
 modes (+0.5 ps at FF), clock slew is 49.8 ps at TT (at most 60), no pin
-is over the slew limit, and `bnd_tvalid` has its output buffer.
+is over the slew limit, and `bnd_tvalid` has its output buffer. Run Y,
+the same round with its setup repair limited to sizing (no pin swaps,
+no buffering), read setup +0.6 ps and hold +0.6 ps on the flow's
+extraction after its flavor round, on the same block; it has no sign-off
+run. Sizing alone is the fix round's default from the commit after
+e4df498 on.
 
 Run W, `make signoff` in a clean clone of commit 11d9306 with an empty
 build folder, built the block from the RTL to GDS and views with one
@@ -56,9 +61,10 @@ block it routed its 104 changed nets with 0 markers in 15 minutes, and
 the whole round with its flavor round took 42 minutes. A clean `make
 signoff` of commit 4ae1f31 or later, with the fix round in it, has not
 been run; run X reused run W's stages up to the routed round under
-matching stamps. Later commits add two options to the fix round, both off
-unless set (`FLOW_FIX_SIZING_ONLY`, `FLOW_FIX_WIRE_PS`), so the default
-round is still the one that run X ran.
+matching stamps. Later commits change the fix round: its setup repair
+sizes only, as in run Y, unless `FLOW_FIX_SIZING_ONLY=0` gives run X's
+round, and `FLOW_FIX_WIRE_PS`, off unless set, buffers long wires of
+failing paths. Run X's figures come from commit 4ae1f31.
 
 The routed ECO round (`eco_routed.tcl`) times the block on its extracted
 wires, repairs clock slew, port skew, slew (from the extraction, since
@@ -176,20 +182,22 @@ Open:
   one wire from OR3x4 `_159664_` to AO21x2 `_159666_`. The fix round's
   setup repair read +6.4 ps on its estimate, but its 7 pin swaps and the
   resized cell's nets were routed again, and the flavor round after it
-  started at -13.2 ps and ended at -1.7 ps. Sizing alone
-  (`FLOW_FIX_SIZING_ONLY=1`) read +0.9 ps on run W's block before
-  routing; its routed result has not been read. A buffer on that wire is
-  the next step; the option written for it (`FLOW_FIX_WIRE_PS`) found no
-  such wire in its one trial, which puts its reading of the path in
-  doubt.
-- **Hold** passes with +0.5 ps at FF, a thin margin.
+  started at -13.2 ps and ended at -1.7 ps. With sizing alone (run Y,
+  now the default) the same block read setup +0.6 ps and hold +0.6 ps on
+  the flow's extraction after the round; finish, views and a sign-off
+  run of that block have not been run. The wire-buffer option
+  (`FLOW_FIX_WIRE_PS`) found no such wire in its one trial, which puts its
+  reading of the path in doubt.
+- **Hold** passes with +0.5 ps at FF on run X, and reads +0.6 ps on run
+  Y's extraction: thin margins.
 - A second fix round on run X's fixed block crashed in `repair_timing`
   (the global router's callbacks, from a pin swap and from a rebuffer);
   the one round of the Makefile starts from the routed round's block,
   where the same calls ran.
 - **Clean build**: no clean `make signoff` has run with the fix round;
   run X reused run W's stages up to `5_5_vt` under stamps that matched
-  their inputs, with synthesis giving the same netlist.
+  their inputs, with synthesis giving the same netlist, and run Y ran in
+  a scratch folder on run W's block.
 - **Size**: 174,997 routed cells on run X, against the 100,000 ceiling of
   the limits. By a count of run S's final database, synthesis made
   108,784 logic cells and 24,005 scan flops, hold repair 25,635 buffers,
