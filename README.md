@@ -41,8 +41,8 @@ is over the slew limit, and `bnd_tvalid` has its output buffer. Run Y,
 the same round with its setup repair limited to sizing (no pin swaps,
 no buffering), read setup +0.6 ps and hold +0.6 ps on the flow's
 extraction after its flavor round, on the same block; it has no sign-off
-run. Sizing alone is the fix round's default from the commit after
-e4df498 on.
+run. Sizing alone is the fix round's default since commit bf7455e, and
+`make fix` at that commit repeated run Y's edits and figures exactly.
 
 Run W, `make signoff` in a clean clone of commit 11d9306 with an empty
 build folder, built the block from the RTL to GDS and views with one
