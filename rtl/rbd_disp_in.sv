@@ -175,20 +175,20 @@ module rbd_disp_in
     end
   end
 
-  // Hold the gap after a row's last beat to max(6, 22 - B) idle cycles, so
-  // that row ends stay 22 cycles apart for the traceback even when the
-  // source stalls inside a row.
+  // Hold the gap after a row's last beat to max(6, 22 - B) idle cycles, B
+  // of the row to be taken, so that row ends stay 22 cycles apart for the
+  // traceback even when the source stalls inside a row. A map's first row
+  // takes B from the configuration that the map will take, a later row from
+  // its map's.
+  logic [4:0] config_gap;
   logic [4:0] row_gap_q;
+  assign config_gap = (config_last_beat < 6'd16) ? 5'(6'd21 - config_last_beat) : 5'd6;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_gap_q <= 5'd6;
     end else if (handshake & map_first) begin
-      if (config_last_beat < 6'd16) begin
-        row_gap_q <= 5'(6'd21 - config_last_beat);
-      end else begin
-        row_gap_q <= 5'd6;
-      end
+      row_gap_q <= config_gap;
     end
   end
 
@@ -411,7 +411,7 @@ module rbd_disp_in
     end else if (open_q) begin
       ready_if_idle = admit_row & (since_first_q >= 5'd21) & (since_last_q >= row_gap_q);
     end else begin
-      ready_if_idle = admit_map & ~context_busy_q[next_tag_q] & (since_first_q >= 5'd21) & (since_last_q >= row_gap_q);
+      ready_if_idle = admit_map & ~context_busy_q[next_tag_q] & (since_first_q >= 5'd21) & (since_last_q >= config_gap);
     end
   end
 
@@ -423,7 +423,8 @@ module rbd_disp_in
     end
   end
 
-  assign disp_tready = ready_q;
+  // Hold tready low from the first cycle of reset, not the first edge
+  assign disp_tready = ready_q & ~reset;
 
   // ------------------------------------------------------------------
   // input register
