@@ -10,15 +10,17 @@ the data phase, the register is sampled at the edge that ends that cycle,
 and ``ahb_hrdata`` holds the value in the second cycle. ``ahb_hready`` must
 be the bus's HREADY, which is ``ahb_hreadyout`` during this slave's own
 data phase. Byte and halfword writes (``ahb_hsize`` 0 and 1) write only
-their byte lanes. ``ahb_hresp`` is always OKAY. An address that is not in
-the tables below reads 0 and ignores writes, and so does a write to a
-read-only register. Unused bits read 0.
+their byte lanes. Byte k of a word (``ahb_haddr[1:0]`` = k) is in bits
+[8k+7:8k], and a read returns the whole word. ``ahb_hresp`` is always
+OKAY. An address that is not in the tables below reads 0 and ignores
+writes, and so does a write to a read-only register. Unused bits read 0.
 
 ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_irq`` come straight from
-registers, and ``ahb_hresp`` is tied to OKAY. ``ahb_irq`` is the OR of
-IRQ_STATUS and IRQ_ENABLE, registered, so it follows a change of either by
-one cycle. The register of ``ahb_hreadyout`` is low in reset, so the bus
-waits while the register file is in reset (see `Reset lengths`_).
+registers, and ``ahb_hresp`` is tied to OKAY. ``ahb_irq`` is high one
+cycle after any bit is 1 in both IRQ_STATUS and IRQ_ENABLE, and low one
+cycle after no bit is. The register of ``ahb_hreadyout`` is low in reset,
+so the bus waits while the register file is in reset (see
+`Reset lengths`_).
 
 .. list-table:: Control and status
    :header-rows: 1
@@ -315,6 +317,29 @@ effect later finds the acknowledge already sent, and the core drops the
 result as delivered. When the core sees the acknowledge and the fabric's
 reset status at the same edge, the acknowledge wins.
 
+Clock range
+-----------
+
+The clock range of the specification (Clocks, resets and modes) follows
+from the edge counts above, in the same way as the reset lengths below.
+
+A fabric reset that takes effect two edges after a result's bank write
+clears the acknowledge one fabric cycle after it rose. The core must sample
+that pulse, so ``core_clk`` must be faster than ``fabric_clk``. A slower
+core can miss the acknowledge, see only the reset status and send the
+result again, although ``ahb_irq`` has already shown it.
+
+A result's round trip, from its request to the next request, takes at most
+10 fabric cycles and 8 core cycles: four crossings, each acted on at the
+fourth edge at the latest, and the bank write and acknowledge. The input
+takes a map of 16 rows, the smallest, in no less than 352 core cycles
+(22 cycles a row). The core keeps only the newest result of each camera
+pair, so the round trip must fit into that time. With T_f and T_c the
+periods of ``fabric_clk`` and ``core_clk``, 10 T_f + 8 T_c must not exceed
+352 T_c, which gives T_f <= 34.4 T_c, rounded down to 34 T_c in the range.
+With a slower ``fabric_clk`` a result can be replaced in the core by the
+next one of its pair before it is sent.
+
 Reset lengths
 -------------
 
@@ -346,8 +371,9 @@ The binding limit is the handshake. After a reset of one side, the other
 side must see the reset status (up to three of its cycles), withdraw its
 request or acknowledge (one of its cycles), and that change must cross
 (1.0 ns) before the reset side samples its synchronizers again. With T the
-period of the reset clock and T' that of the other clock, N x T must be
-greater than 4 T' + 1.0 ns.
+period of the reset clock and T' that of the other clock, both within
+`Clock range`_, N x T must be greater than 4 T' + 1.0 ns. The table gives
+the minimum at 1.0 GHz and 500 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -357,11 +383,11 @@ greater than 4 T' + 1.0 ns.
      - Bound
      - Minimum pin length
    * - ``core_rst_n``
-     - N x 1.0 ns > 4 x 2.0 ns + 1.0 ns, N >= 10
-     - 10 ``core_clk`` cycles (10 ns, 5 ``fabric_clk`` cycles)
+     - N x 1.0 ns > 4 x 2.0 ns + 1.0 ns, N >= 10, so L >= 9
+     - 9 ``core_clk`` cycles (9 ns, 4.5 ``fabric_clk`` cycles)
    * - ``fabric_rst_n``
-     - N x 2.0 ns > 4 x 1.0 ns + 1.0 ns, N >= 3, and ``ahb_hreadyout``
-       low before the pin rises
+     - N x 2.0 ns > 4 x 1.0 ns + 1.0 ns, N >= 3, so L >= 2, and
+       ``ahb_hreadyout`` low before the pin rises
      - 4 ``fabric_clk`` cycles (8 ns, 8 ``core_clk`` cycles)
 
 A shorter core reset can let the core copy the same holding set twice. A

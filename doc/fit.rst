@@ -437,8 +437,9 @@ on its own, because theta is updated through v = e r.
 
 The next update can be issued in the cycle after cycle 21, so back-to-back
 rows take exactly 22 cycles each. A horizon row takes one cycle, a map's
-first row adds two cycles for the initialization, and the result is latched
-one cycle after the map's last row.
+first row adds three cycles (the two of the initialization and one to issue
+its first update), and the result is latched one cycle after the map's last
+row.
 
 Registers
 ---------

@@ -10,8 +10,11 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/flow/views/`` from the
-routed database. The block has not been routed yet, so the views below
-have been written only from a trial database, and none is handed off.
+routed database. The block is routed, and the current views and sign-off
+figures come from run X (the run records, Whole sign-off run of rbd,
+Run X). On that block every sign-off check passes except slack, where
+setup misses by 1.7 ps at SS on one endpoint, so the block is not signed
+off.
 
 ================== ==========================================================
 View               Use
@@ -34,12 +37,14 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous to
-each other. Both enter on the south edge. The minimum reset lengths below
-hold at the nominal clock ratio; ``doc/fabric.rst`` derives them for
-others.
+each other. Both enter on the south edge. The requirements fix only these
+two frequencies. Other clocks must stay within the range that the
+specification gives (Clocks, resets and modes), and the specification
+derives the reset lengths for them (Reset lengths). The lengths below hold
+at 1.0 GHz and 500 MHz.
 
 Both resets are active low and asserted asynchronously. Hold
-``core_rst_n`` low for at least 10 core cycles and ``fabric_rst_n`` for at
+``core_rst_n`` low for at least 9 core cycles and ``fabric_rst_n`` for at
 least 4 fabric cycles. The fabric reset ends on the fifth rising edge of
 ``fabric_clk`` after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` is low
 until then. Your bridge must not start a transfer to the block before the
@@ -66,8 +71,8 @@ Every input expects a driver no stronger than BUFx2_ASAP7_75t_L and every
 output drives up to 5 fF within the port budgets of the specification
 (disparity stream 450 ps, boundary stream 500 ps, AHB-Lite 800 ps, counted
 from the mean clock arrival at the block's port registers). Outputs come
-from registers (``doc/interface.rst`` lists three exceptions), and inputs
-reach a register through a few gates.
+from registers (the interface description lists four exceptions under
+Ports), and inputs reach a register through a few gates.
 
 The block routes signals on M1 to M7 only. A third of the M7 tracks, in six
 evenly spaced full-height bands, is left free for the SoC's NoC links,
@@ -96,7 +101,7 @@ M5    0.12 um   5.4 um                       whole core and over each macro
 M6    0.288 um  5.4 um                       whole core
 M7    0.544 um  9.7 um                       only between the NoC bands
 M8    1.6 um    10.8 um                      whole core
-M9    4.4 um    12.77 um                     whole core, supply pins
+M9    1.9 um    12.864 um, two straps a rail whole core, supply pins
 ===== ========= ============================ =============================
 
 Each 34 um stretch between two NoC bands holds four M7 pairs, and each 17 um
@@ -105,27 +110,34 @@ stretch at the west and east edges holds two. Every M7 strap stands at least
 wide-metal spacing, the straps take 16.5% of the M7 tracks outside the
 bands, 15.6% of the M6 tracks and 8.3% of the M5 tracks.
 
-VDD has 23 and VSS 24 M9 straps, which run the full height of the block.
-M9 is the kit's top routing layer, so your grid reaches the straps from the
-Pad layer above, through V9.
+M9 is laid out in groups of four straps, two VSS and then two VDD from
+west to east, one group in each quarter of a NoC band period (12.864 um).
+The straps of a group are 1.2 um apart and a group is 1.66 um from the next,
+because the kit allows M9 at most 2.0 um wide. VDD has 46 and VSS 48 M9
+straps, which run the full height of the block. M9 is the kit's top routing
+layer, so your grid reaches the straps from the Pad layer above, through V9.
 
 The block's IR analysis assumes the following feed, and your grid must
 provide at least this much. Pad-layer straps run east to west across the
 block in pairs of one VDD and one VSS strap, 12 um wide and 15 um apart
 centre to centre. The pairs are 100 um apart and centred on the block's
-straps, which gives two pairs over the block's height of 200 um. Each Pad
-strap lands through V9 on every M9 strap of its own net that it crosses,
-and each such crossing is taken as one feed point at the full supply. The
-drop in your Pad-layer grid, bumps and package is the SoC's share of the
-budget and comes on top of the block's 2%.
+straps, which gives two pairs over the block's height of about 200 um.
+Each Pad strap lands through V9 on every M9 strap of its own net that it
+crosses, and each such crossing is taken as one feed point at the full
+supply, on M9 at the strap's centre line. The drop in your Pad-layer grid,
+bumps and package is the SoC's share of the budget and comes on top of the
+block's 2%.
 
-======== ================================ ============
-Rail     Pad strap centres (y from the    Feed points
-         block's origin)
-======== ================================ ============
-VDD      44.83 um and 144.83 um           46
-VSS      59.83 um and 159.83 um           48
-======== ================================ ============
+======== ===================== ======================== ============
+Rail     Pad strap centres (y  M9 strap centres (x)     Feed points
+         from the block's
+         origin)
+======== ===================== ======================== ============
+VDD      45.235 um and         46 straps, 10.810 to     92
+         145.235 um            296.918 um
+VSS      60.235 um and         48 straps, 4.610 to      96
+         160.235 um            303.582 um
+======== ===================== ======================== ============
 
 ``scripts/power_sources.tcl`` finds the straps in a database of the block,
 computes the points and writes them into ``signoff/rbd.sources.toml``,
@@ -136,57 +148,28 @@ with the square of its length.
 
 The block cannot be fed from bumps alone. M9 has 0.36 ohm per square in the
 kit's extraction rules, and the sign-off IR check takes 0.4. The M9 straps
-of one rail cover a third of the block's width, so they conduct north and
-south like a sheet of about 1.2 ohm per square, and the M8 straps east and
-west like one of about 2.7 ohm per square. With C4 bumps at a 150 um pitch
-and the rails alternating, one bump of each rail serves about 45,000 um2,
-most of the block, and its current of about 75 mA would drop an estimated
-50 mV (7%) in the straps around it. The current must therefore cross the
-block on the Pad layer. Two 12 um straps every 100 um need little more Pad
-metal than the layer's minimum density of 20% in every 100 um window calls
-for anyway. The assumption is conservative in three ways: each crossing
-counts as a single point although the Pad strap is 12 um wide, the block's
-north and south edges are taken as unfed although your straps may continue
-past them, and the pairs are the fewest that a 100 um pitch allows.
+of one rail cover 30% of the block's width (3.8 um in every 12.864 um), so
+they conduct north and south like a sheet of about 1.35 ohm per square,
+and the M8 straps east and west like one of about 2.7 ohm per square. With
+C4 bumps at a 150 um pitch and the rails alternating, one bump of each
+rail serves about 45,000 um2, most of the block, and its whole current
+would have to spread from that one point through these sheets. The
+current must therefore cross the block on the Pad layer. Two 12 um straps
+every 100 um need little more Pad metal than the layer's minimum density
+of 20% in every 100 um window calls for anyway. The assumption is
+conservative in three ways: each crossing counts as a single point
+although the Pad strap is 12 um wide, the block's north and south edges
+are taken as unfed although your straps may continue past them, and the
+pairs are the fewest that a 100 um pitch allows.
 
-Expected drop
-~~~~~~~~~~~~~
+Drop
+~~~~
 
-The block draws an estimated 69 mW at the typical corner (0.7 V). The cells
-take 44 mW, from the workload's switching activity on the clock-tree
-database with wire loads estimated from placement, and the ten SRAM macros
-take 2.5 mW each. This is 99 mA on each rail, or 1.6 uA/um2 over the
-302 x 200 um core.
-
-Each M9 strap (0.09 ohm/um) collects the current of its 12.77 um column,
-21 uA per um of length. Between the two pairs it drops i r L² / 8 = 2.4 mV
-over L = 100 um, and in the 58 um end sections beyond the pairs
-i r L² / 2 = 3.2 mV. Below M9 the current reaches the cells through the M7
-straps and spreads sideways on M6. Under a NoC band M6 alone carries it, over
-up to 11 um from the nearest M7 pair on each side.
-
-The figures below come from OpenROAD's IR tool (PDNSim) on the clock-tree
-database of run E, with the grid removed and built again from
-``flow/rbd/pdn.tcl``. The power is that of the paragraph above, and M8 and
-M9 are taken at 0.4 ohm per square, as in the sign-off IR check. The earlier
-grid, with one M7 pair in each free stretch, 1.6 um M8 and M9 straps and
-M5 and M6 at a 10.8 um pitch, is given for comparison. Its analysis counted
-only 55 mW of the power.
-
-============================== ================ ================
-Grid and feed                  VDD              VSS
-============================== ================ ================
-earlier grid, Pad-layer pairs  74.3 mV (10.6%)  70.3 mV (10.0%)
-this grid, Pad-layer pairs     10.2 mV (1.45%)  11.6 mV (1.66%)
-this grid, every M9 strap fed  5.6 mV (0.80%)   7.0 mV (0.99%)
-============================== ================ ================
-
-The worst points lie on the decision macros. D2 and D3 (x = 220 to 236 um)
-sit wholly under a NoC band and draw their current sideways on M6 and on
-their own M4 pins, and D0 and D1 partly. Elsewhere the drop stays at 10 mV
-or below. The sign-off IR check has not run yet, because no routed database
-exists, and it reads the routed block with its own resistances, so its
-figure can differ.
+The sign-off IR check of run X read a static drop of 1.66% on VDD and
+1.84% on VSS, within the 2% limit, on the routed block with the feed
+above. The power check of the same run read 103.5 mW at the typical corner
+on the workload. Both figures rest on the estimated power of the SRAM
+macros, so they are estimates.
 
 Scan
 ----

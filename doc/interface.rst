@@ -13,11 +13,11 @@ budget is the external delay at the port, counted from the mean clock
 arrival at the block's registers with a minimum of 0, so an input arrives
 at most the budget after the edge and an output is needed at most the
 budget before the next edge. Every output comes straight from a register,
-with three exceptions: ``ahb_hresp`` is tied to OKAY, ``scan_out`` is
+with four exceptions: ``ahb_hresp`` is tied to OKAY, ``scan_out`` is
 driven by the last flip-flop of its chain only once the chains are
-stitched, and ``bnd_tvalid`` is its register ANDed with the synchronized
-core reset, which is itself a register output, so that it is low in the
-first cycle of a core reset.
+stitched, and ``disp_tready`` and ``bnd_tvalid`` each come from a
+register ANDed with the inverted synchronized core reset, which is itself a
+register output, so that both are low in the first cycle of a core reset.
 
 ================== ====== ==== ============== ===== =================
 Port               Width  Dir  Clock          Edge  Budget (ns)
@@ -90,11 +90,18 @@ specification, Framing and errors) and changes nothing else.
   by the fit,
 - after a row's last beat, until max(B + 6, 22) cycles have passed since
   the row's first beat was taken, and until max(7, 23 - B) cycles have
-  passed since the row's last beat was taken.
+  passed since the row's last beat was taken, with B of the row being
+  admitted (for a map's first row, from the configuration that the core
+  holds at that beat),
+
+and high in every other cycle, whether or not ``disp_tvalid`` is high.
 
 Within a row the block takes one beat a cycle while ``disp_tvalid`` is
 high. With the source always valid and the sink always ready, a row of
 1,024 columns takes exactly 70 cycles and one of 256 columns or fewer 22.
+A stream of maps of 256 columns or fewer whose rows are all fitted is
+paced by the fit once its 40-row credit fills, at 22 R + 4 cycles for a
+map of R rows.
 
 Boundary stream
 ===============
@@ -133,7 +140,8 @@ SEQ) are high. IDLE and BUSY transfers are ignored with a zero-wait OKAY.
 
 - A write has no wait state and takes effect at the end of its data phase.
   A byte or halfword write (``ahb_hsize`` 0 or 1) writes only its byte
-  lanes.
+  lanes. Byte k of a word (``ahb_haddr[1:0]`` = k) is in bits [8k+7:8k],
+  and a read returns the whole word.
 - A read has exactly one wait state: ``ahb_hreadyout`` is low in the first
   cycle of the data phase, and the data is driven in the second. The read
   takes its value, and has its side effects, in the first cycle of the data
@@ -141,8 +149,8 @@ SEQ) are high. IDLE and BUSY transfers are ignored with a zero-wait OKAY.
 - ``ahb_hresp`` is always OKAY (tied to 0). An address outside the map
   below reads 0 and ignores writes, and so does a write to a read-only
   register.
-- ``ahb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, from a register, so it
-  follows a change of either by one cycle.
+- ``ahb_irq`` is high one cycle after any bit is 1 in both IRQ_STATUS and
+  IRQ_ENABLE, and low one cycle after no bit is.
 - The fabric reset takes effect at the third rising edge of ``fabric_clk``
   after ``fabric_rst_n`` falls (two retiming stages, then the registers)
   and ends at the fifth after it rises (two synchronizer stages,
@@ -322,6 +330,12 @@ Core reset during a map           The map is abandoned: the beats already
                                   in the core. After the reset the core
                                   takes no beat until a commit has crossed,
                                   and its next beat starts a new map.
+Core reset while a commit         A commit that the core copied just
+crosses                           before its reset may be reported taken
+                                  (COMMIT_TAKEN) and still be cleared.
+                                  STATUS bit 2 then reads 0, and you commit
+                                  again. Otherwise the commit stays pending
+                                  and crosses after the core leaves reset.
 Core reset while a result         The result arrives at most once. Whether
 crosses                           it arrives depends on whether the fabric
                                   copied it before the core's reset status

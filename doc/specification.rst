@@ -65,7 +65,12 @@ Clock            Period       Use
 ``fabric_clk``   2.000 ns     ``u_ahb`` and the fabric side of ``u_cdc``
 ================ ============ ==================================================
 
-The two clocks are asynchronous to each other. In scan shift mode
+The two clocks are asynchronous to each other. The requirements fix only
+these two frequencies. For other clocks, ``core_clk`` must be faster than
+``fabric_clk``, and the ``fabric_clk`` period must be at most 34
+``core_clk`` periods (34 ns with ``core_clk`` at 1.0 GHz). Only in that
+range do the crossings behave as specified, and the reset lengths of
+`Reset lengths`_ apply (see `Clock range`_). In scan shift mode
 (``scan_mode`` = 1, ``scan_en`` = 1) both run at 5.000 ns, ``scan_mode``
 bypasses the reset synchronizers and holds every SRAM ``ce_in`` low, and
 ``scan_en`` opens every clock gate. The 16 scan chains are balanced and
@@ -280,8 +285,7 @@ context fields it needs at its own first item of the map, so the traceback,
 conversion and fit of map k use map k's settings while map k+1 runs.
 ``u_fit`` releases the context when it latches the map's result.
 
-The first beat of a row is also admitted only when both credits allow it,
-evaluated in the cycle before:
+The first beat of a row is also admitted only when both credits allow it:
 
 =============== ==============================================================
 Credit          Condition
@@ -290,11 +294,17 @@ output          rows admitted minus boundary beats accepted by the sink < 32
 fit             rows admitted minus fit items taken by ``u_fit`` < 40
 =============== ==============================================================
 
+A beat that the sink accepts at edge k frees its credit for a row's first
+beat at edge k + 3 or later. A fit item taken in the cycle that ends at
+edge k (``fit_item_taken``) frees its credit at edge k + 2 or later.
+
 After a row's last beat ``disp_tready`` stays low so that the first beats
 of consecutive rows are at least max(B + 6, 22) cycles apart, and the next
 row's first beat is taken no sooner than max(7, 23 - B) cycles after the
-row's last beat. The second rule keeps the ends of consecutive rows at
-least 22 cycles apart when the source stalls inside a row, which the
+row's last beat, with B of the row being admitted. For a map's first row
+that is the new map's B, from the configuration that the map takes at its
+first beat. The second rule keeps the ends of consecutive rows at least 22
+cycles apart when the source stalls inside a row, which the
 traceback needs. With the
 source always valid and the sink always ready, a 1,024-column row takes
 exactly 70 cycles and a 256-column row 22. Four 768-row maps of 1,024
