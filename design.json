@@ -67,7 +67,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=width_change",
       "+test=workload",
       "+test=widths",
       "+test=minima_late",

@@ -89,10 +89,10 @@ specification, Framing and errors) and changes nothing else.
   accepted by the boundary sink, or 40 rows are admitted but not yet taken
   by the fit,
 - after a row's last beat, until max(B + 6, 22) cycles have passed since
-  the row's first beat was taken, and until max(7, 23 - B) cycles have
-  passed since the row's last beat was taken, with B of the row being
-  admitted (for a map's first row, from the configuration that the core
-  holds at that beat),
+  the row's first beat was taken, with B of that row, and until
+  max(7, 23 - B) cycles have passed since its last beat was taken, with B
+  of the row being admitted (for a map's first row, from the configuration
+  that the core holds at that beat),
 
 and high in every other cycle, whether or not ``disp_tvalid`` is high.
 

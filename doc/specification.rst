@@ -299,8 +299,8 @@ beat at edge k + 3 or later. A fit item taken in the cycle that ends at
 edge k (``fit_item_taken``) frees its credit at edge k + 2 or later.
 
 After a row's last beat ``disp_tready`` stays low so that the first beats
-of consecutive rows are at least max(B + 6, 22) cycles apart, and the next
-row's first beat is taken no sooner than max(7, 23 - B) cycles after the
+of consecutive rows are at least max(B + 6, 22) cycles apart, with B of the
+earlier row, and the next row's first beat is taken no sooner than max(7, 23 - B) cycles after the
 row's last beat, with B of the row being admitted. For a map's first row
 that is the new map's B, from the configuration that the map takes at its
 first beat. The second rule keeps the ends of consecutive rows at least 22

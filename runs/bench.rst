@@ -108,3 +108,66 @@ traceback (a wandering boundary seed, the sink stopped after 25 beats), so
 the mutants check is rerun whenever that timing changes. Runs from random
 start states, on the RTL and on the synthesized netlist, are recorded in
 ``random_start.rst`` with that change's coverage and mutant figures.
+
+Row pacing at a map change, and disp_tready in reset
+-----------------------------------------------------
+
+Two tests and two port-level checks came with the RTL change of commit
+2084ab4. The source checks at every row's first beat, in every test, that
+at least max(7, 23 - B) cycles have passed since the last beat of the row
+before, with B of the new row (for a map's first row, from the width of
+the configuration that the map takes), and at least max(B + 6, 22) since
+that row's first beat, with B of that row. A core reset clears the
+source's history. The reset check now expects ``disp_tready`` and
+``bnd_tvalid`` low from the second ``core_clk`` edge after ``core_rst_n``
+falls, and reports a beat taken there.
+
+``width_change`` runs a 1,024-column map of 32 rows with penalty 1 whose
+boundary moves from column 26 to 22 at row 15 (the model gives
+c(15) = 26 and c(16) = 24), and then a 64-column map whose setting is
+committed while the first map runs. ``resets`` gains a tenth map: a core
+reset of the minimum length falls 0.2 ns after an edge inside row 3 of a
+1,024-column map, with a beat offered in every cycle, and at most two
+beats may be taken after the fall. The same map then runs whole.
+
+The bench of these commits on the RTL before commit 2084ab4 (commit
+3bbcd9d), with the core reset at 10 cycles:
+
+.. code-block:: text
+
+   ERROR: beat 2048, first of a 4-beat row, taken 7 cycles after the last beat of the row before, at least 19 due (cycle 2340)
+   %Error: rbd_decision.sv:416: Assertion failed in rbd_tb.dut.u_decision
+   ERROR: disp_tready high 2 edges after core_rst_n fell, 0 after it rose, ...
+   ERROR: 3 beats taken after core_rst_n fell inside a row, at most 2 due
+   maps_pairs: beat 208, first of a 3-beat row, taken 15 cycles after ..., at least 20 due
+   commit_reset: beat 96, ... taken 19 cycles ..., at least 20 due
+
+With assertions off (a Verilator build outside the sign-off command), the
+wrong column shows in the boundary compare: ``boundary beat 15 is
+000000003c187d7d, expected 000000003c1a7d7d (row 15 column 24, expected
+row 15 column 26)``. The spacing rule, which the old RTL kept, was seen to
+fail on a changed ready threshold in a scratch copy of the RTL (``beat 16,
+first of a row, taken 10 cycles after the first beat of the 1-beat row
+before, at least 22 due``), and the ``bnd_tvalid`` part of the reset check
+on a copy without its reset gating.
+
+On the RTL of commit 2084ab4 the bench passes (16 of 16 items), and
+``width_change`` takes the second map's first beat 19 cycles after the
+first map's last beat. With the core reset at 10 cycles, ``lock,design,
+bench,coverage`` passed with 100% of lines (1,355 of 1,355) and of
+branches (468 of 468), and the mutants caught 27 of 30 (90%) and 16 of 20
+in control logic (80%), with the same survivors as before (8, 15, 19, 100,
+107, 108 and 109). With the core reset at the specification's minimum of
+9 cycles, ``--only lock,design,bench -j 4`` passed (16 of 16 items, 72 s)
+and the four-state test passed; coverage and mutants at 9 cycles come
+from the next whole sign-off run.
+
+The sign-off command takes at most 12 bench runs, so ``width_change``
+replaces ``smoke`` in ``design.json``. The smoke case and test remain,
+and ``smoke`` stays the bench's default test. A mutant run with and
+without ``smoke`` caught the same mutants.
+
+Not checked: that ``disp_tready`` is high in every cycle that no rule
+holds it low (only the row-period figures bear on it), and the pacing
+across a core reset. The reset checks assume that the pin moves away from
+clock edges, as the bench always moves it.

@@ -3,7 +3,7 @@
 module rbd_tb;
 
   // reset lengths of the specification, in cycles of each domain's clock
-  localparam int CORE_RESET_CYCLES = 10;
+  localparam int CORE_RESET_CYCLES = 9;
   localparam int FABRIC_RESET_CYCLES = 4;
 
   // case tables
@@ -107,6 +107,7 @@ module rbd_tb;
 
   rbd_tb_source u_source (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .cycle       (core_cycle),
     .disp_tdata  (disp_tdata),
     .disp_tvalid (disp_tvalid),
@@ -247,6 +248,7 @@ module rbd_tb;
       map_aborted[maps] = 1'b0;
       if (register_words[maps * REGISTERS][43:32] != MAP_SIZE)
         fail("registers.hex does not begin each map with MAP_SIZE");
+      u_source.set_rows(beat, map_beats[maps], map_width[maps] / 16);
       beat += map_beats[maps];
       boundary += map_bnd[maps];
       maps++;
@@ -459,7 +461,7 @@ module rbd_tb;
       fail($sformatf("%0d map results checked, expected %0d", results_checked, results_expected));
     if (u_sink.next != u_sink.limit)
       fail($sformatf("%0d of %0d boundary beats received", u_sink.next, u_sink.limit));
-    errors += u_sink.errors + u_ahb.errors + u_checks.errors;
+    errors += u_source.errors + u_sink.errors + u_ahb.errors + u_checks.errors;
     $display("%s: %0d boundary beats, %0d results, %0d AHB transfers, %0d core cycles",
              test, u_sink.received, results_checked, u_ahb.transfers, core_cycle);
     if (errors != 0)
@@ -479,6 +481,7 @@ module rbd_tb;
     $display("test %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", test, seed, core_period, fabric_period);
     case (test)
       "smoke", "minima_late", "maps_pairs": test_maps();
+      "width_change": test_width_change();
       "workload": test_workload();
       "widths": test_widths();
       "stalls": test_stalls();

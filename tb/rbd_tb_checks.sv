@@ -1,5 +1,6 @@
 // interface rules under reset and wait states
 module rbd_tb_checks #(
+  parameter int RESET_ASSERT = 2,
   parameter int RESET_START = 3,
   parameter int RESET_END = 5,
   parameter int CROSSING_CYCLES = 6,
@@ -107,20 +108,24 @@ module rbd_tb_checks #(
   end
 
   // The bench moves a reset pin well away from the clock edges, so the synchronizer asserts the reset at the
-  // second edge after the pin falls and releases it at the fourth after it rises. The registers take it from the
-  // third edge to the fifth. The input then stays closed until a commit has crossed, at least CROSSING_CYCLES
-  // later, and no boundary beat comes out before a new map has entered.
+  // second edge after the pin falls and releases it at the fourth after it rises. disp_tready and bnd_tvalid are
+  // low from the second edge, and the registers take the reset from the third edge to the fifth. The input then
+  // stays closed until a commit has crossed, at least CROSSING_CYCLES later, and no boundary beat comes out before
+  // a new map has entered.
   always @(negedge core_clk) begin
     if (core_reset_seen && !scan_mode) begin
       bit in_reset;
       bit closed;
-      in_reset = core_fall_edges >= RESET_START && (!core_rst_n || core_rise_edges < RESET_END);
+      in_reset = core_fall_edges >= RESET_ASSERT && (!core_rst_n || core_rise_edges < RESET_END);
       closed = in_reset || (core_rst_n && core_fall_edges >= RESET_START
                             && (!config_may_cross || core_rise_edges < RESET_END + CROSSING_CYCLES));
-      if (closed && disp_tready)
+      if (closed && disp_tready && disp_tvalid)
+        report($sformatf("beat taken %0d edges after core_rst_n fell, %0d after it rose, with no configuration (commit %0s)",
+                         core_fall_edges, core_rise_edges, config_may_cross ? "made" : "not made"));
+      else if (closed && disp_tready)
         report($sformatf("disp_tready high %0d edges after core_rst_n fell, %0d after it rose, with no configuration (commit %0s)",
                          core_fall_edges, core_rise_edges, config_may_cross ? "made" : "not made"));
-      if (core_fall_edges >= RESET_START && (in_reset || !map_started) && bnd_tvalid)
+      if (core_fall_edges >= RESET_ASSERT && (in_reset || !map_started) && bnd_tvalid)
         report($sformatf("bnd_tvalid high %0d edges after core_rst_n fell, %0d after it rose, before a new map entered",
                          core_fall_edges, core_rise_edges));
       if (core_rst_n && disp_tvalid && disp_tready)

@@ -71,6 +71,24 @@
   endtask
 
   // ------------------------------------------------------------------
+  // a four-beat map straight after a 1,024-column map
+  // ------------------------------------------------------------------
+  task automatic test_width_change();
+    logic [63:0] gap;
+    start_test();
+    run_maps(0, maps - 1);
+
+    // Map 1's setting must have crossed while map 0 runs, so that map 1's first beat is offered in the cycle after
+    // map 0's last beat.
+    if (u_source.last_accepted >= map_first_beat[1] - 1)
+      fail("map 1's setting crossed after map 0 had ended");
+    finish_maps(maps - 1);
+    gap = u_source.accept_cycle[map_first_beat[1]] - u_source.accept_cycle[map_first_beat[1] - 1];
+    $display("width_change: map 1's first beat taken %0d cycles after map 0's last beat", gap);
+    end_test(maps);
+  endtask
+
+  // ------------------------------------------------------------------
   // sustained 1,024-column rows
   // ------------------------------------------------------------------
   task automatic test_workload();
@@ -642,6 +660,32 @@
     wait_row(7, map_rows[7] - 1);
     wait_count(data);
     check_result(7, 1'b0);
+    results_seen++;
+
+    // Core reset inside a 1,024-column row, with a beat offered in every cycle, then the same map whole
+    $display("resets: core reset inside a 1,024-column row");
+    read(MAP_COUNT, data);
+    results_seen = data;
+    commit_map(9);
+    feed_map(9);
+    u_sink.expect_from(map_first_bnd[9], 0);
+    wait_row(9, 3);
+    wait_core(20);
+    accepted = u_source.accepted;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    $display("resets: %0d beats taken from the fall of core_rst_n to the end of the reset",
+             u_source.accepted - accepted);
+
+    // The pin falls 0.2 ns after an edge, so only the two edges before core_reset rises may take a beat.
+    if (u_source.accepted - accepted > 2)
+      fail($sformatf("%0d beats taken after core_rst_n fell inside a row, at most 2 due",
+                     u_source.accepted - accepted));
+    feed_map(9);
+    wait_core(100);
+    commit_map(9);
+    wait_row(9, map_rows[9] - 1);
+    wait_count(data);
+    check_result(9, 1'b0);
     results_seen++;
 
     // In scan mode the synchronizer is bypassed, so the fabric reset follows its pin from the next edge.

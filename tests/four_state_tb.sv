@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module rbd_four_state_tb;
 
-  localparam int CORE_RESET_CYCLES = 10;
+  localparam int CORE_RESET_CYCLES = 9;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int ROWS = 16;
   localparam int COLUMNS = 16;

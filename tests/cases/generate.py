@@ -50,6 +50,15 @@ def walk(seed, width, rows, start, jump=2, step=400, level=8 << 4):
     return {"kind": "explicit", "rows": data}
 
 
+def curb_rows(seed, width, columns, step=160, level=8 << 4):
+    # A boundary at the given column of each row, on a flat road at the given level.
+    rng = np.random.default_rng(seed)
+    data = []
+    for curb in columns:
+        data.append([level + (step if column < curb else 0) + int(rng.integers(-4, 5)) for column in range(width)])
+    return {"kind": "explicit", "rows": data}
+
+
 def size(width, rows, **more):
     fields = {"width": width, "rows": rows, "fit_cx": (width // 2) << 4}
     fields.update(more)
@@ -138,6 +147,17 @@ def maps_pairs():
     ]
 
 
+def width_change():
+    # The boundary of map 0 moves from column 26 to 22 at row 15, so that the walk of its last row turns between
+    # rows 15 and 16 inside the first four beats. Row 16 shares its decision ring slot with row 0 of map 1, which
+    # is four beats wide and follows at once.
+    return [
+        {"pair": 0, "registers": size(1024, 32, penalty=1, a0={0: 8 << 16}, a1={0: 0}),
+         "disparity": curb_rows(50, 1024, [26] * 15 + [22] * 17)},
+        {"pair": 1, "registers": size(64, 16, penalty=48), "disparity": road(51, 20, drift=0.3)},
+    ]
+
+
 def stalls():
     return [
         {"pair": 1, "registers": size(80, 56), "disparity": road(12, 30, drift=0.5, invalid=0.02)},
@@ -178,11 +198,12 @@ def ahb_irq():
 
 
 def resets():
+    # The last map is 1,024 columns wide, so that a core reset can fall inside a row whose beats are all offered.
     return [
         {"pair": index % 4, "registers": size(48, 16) if index == 0 else None,
          "disparity": road(27 + index, 12 + 4 * index, drift=0.2 * (index - 3))}
         for index in range(9)
-    ]
+    ] + [{"pair": 1, "registers": size(1024, 16), "disparity": road(52, 500, drift=0.5)}]
 
 
 def requests():
@@ -205,6 +226,7 @@ CASES = {
     "widths": widths,
     "minima_late": minima_late,
     "maps_pairs": maps_pairs,
+    "width_change": width_change,
     "stalls": stalls,
     "framing": framing,
     "commit_reset": commit_reset,
@@ -216,6 +238,13 @@ CASES = {
 
 # intent of each case, checked on the model's own outputs
 def check_intent(name, outputs):
+    if name == "width_change":
+        columns = {(beat >> 26) & 0x3FF: (beat >> 16) & 0x3FF for beat in outputs[0].beats}
+        if columns[15] == columns[16] or max(columns[15], columns[16]) >= 64:
+            raise SystemExit(f"width_change: no turn between rows 15 and 16 in columns 0..63: "
+                             f"{columns[15]}, {columns[16]}")
+        if outputs[1].decisions.shape[1] != 64:
+            raise SystemExit("width_change: map 1 is not four beats wide")
     if name == "minima_late":
         late = [column for _, column in outputs[0].row_minima[4:]]
         if not all(768 <= column <= 1023 for column in late):
