@@ -180,7 +180,7 @@ routed yet.
        and every functional flip-flop resets synchronously.
      - resets (each reset at its minimum length, in mid-traffic);
        four-state simulation; clock-domain crossing check at sign-off
-       (not run yet)
+       (crossings, passed on run X)
    * - R15
      - A source that stalls inside a narrow row lets the next row start 7
        cycles after the row's last beat, so two row minima come as little
@@ -189,9 +189,13 @@ routed yet.
        240 columns).
      - wrong function
      - The next row's first beat waits max(7, 23 - B) cycles after the
-       row's last beat, so row ends stay at least 22 cycles apart. An RTL
-       assertion checks that walks start at least 18 cycles apart.
-     - stalls and widths, with that assertion
+       row's last beat, with B of the row being admitted (for a map's
+       first row, the new map's), so row ends stay at least 22 cycles
+       apart. An RTL assertion checks that walks start at least 18 cycles
+       apart.
+     - stalls, widths and width_change (a 64-column map after a
+       1,024-column one), with that assertion and the source's pacing
+       check in every test
    * - R16
      - A traceback read that matches delay-line words by macro and address
        alone picks up row y+1's first words, which share row y-15's slot
