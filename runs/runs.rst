@@ -355,3 +355,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers (135 nets routed)
      - not recorded
+   * - run Z, make from a clean clone on the RTL of commit 2084ab4 (route.rst)
+     - fix round and its flavor round, finish; sign-off run started
+     - 172,599 routed
+     - -14.1 (flow's extraction, 31 endpoints, all ``u_decision`` reads of ``g_macro[3]``)
+     - -172.9 (flow's extraction)
+     - +6.2 ps (flow's extraction)
+     - 0 at global route
+     - 0 router markers after each detailed route
+     - not recorded
