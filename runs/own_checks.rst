@@ -205,15 +205,16 @@ Open items
 ----------
 
 - The slice, Vt, floorplan, scan shift, four-state and deadline checks
-  ran on run X's routed database and netlist (the fix round on run W's
-  block, ``runs/route.rst``), as the last step of its ``make signoff``,
-  and all passed: 8,727 of 8,727 slice registers in place, SLVT 3.39%
-  (5,925 of 174,997 cells), 44 floorplan items with 177,060 routed signal
-  nets and none above M7 or on M7 inside a band, 16 of 16 chains (1,508
-  to 1,509 flops) shifting, 1,215 four-state samples with none unknown,
-  and 215,090 cycles for the deadline on the routed netlist and on the
-  RTL. On run W's routed database they had passed too (SLVT 3.37%, 5,895
-  of 174,960 cells), and on run T's (SLVT 4.33%, 7,824 of 180,526 cells).
+  ran on run Z's routed database and netlist (the RTL of commit 2084ab4,
+  ``runs/route.rst``), by ``make check-routed test-deadline
+  test-four-state`` in run Z's clone after its views, and all passed:
+  8,727 of 8,727 slice registers in place, SLVT 4.05% (6,997 of 172,599
+  cells), 44 floorplan items with 174,662 routed signal nets and none
+  above M7 or on M7 inside a band, 16 of 16 chains (1,508 to 1,509 flops)
+  shifting, 1,214 four-state samples with none unknown (run X had 1,215
+  with the test's core reset at 10 cycles, now 9), and 215,090 cycles for the deadline on the routed netlist and
+  on the RTL. On run X's routed database, the RTL before commit 2084ab4,
+  they had passed too (SLVT 3.39%, 5,925 of 174,997 cells).
 - RTL simulation is optimistic about X: an ``if`` on an unknown condition
   takes its ``else`` branch. A reset that is unknown in the first cycles
   can therefore look cleaner here than in a netlist. The gate-level runs
