@@ -74,19 +74,19 @@ selects the contexts' data, and commit 2084ab4 makes the two mends above.
 | routing | no overflow, then detailed route clean | run Z: 0 overflow at global route, 0 DRC markers after the detailed route (55 min on 10 threads), the routed round's route (56 min) and the fix round's route of 58 nets (19 min); run X at sign-off: 0 opens and 0 shorts in 177,125 signal nets | runs Z and X, runs/route.rst |
 | DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run X |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
-| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles on the RTL of commit 2084ab4, and on run X's routed netlist | tests/deadline.sh, run X |
+| deadline | four 768-row maps in 300,000 cycles | 215,090 cycles on the RTL of commit 2084ab4 and on run Z's routed netlist | tests/deadline.sh, run Z |
 | size | about 50,000 placed instances, ceiling 100,000 | run Z: 143,918 at placement and 172,599 routed (taps and fill aside); run X: the sign-off size check passes 1.336e+05 logic cells (buffers and ties aside) at its bar of 150,000 | runs Z and X |
 | outline | 1.5:1 at 53% starting utilization | die 308.736 x 205.740 um (1.5006:1), core 304.398 x 201.420 um, 53.01% at the floorplan, 24,096 um2 of cells and 12,146 um2 of macros routed | run X, check_floorplan, sign-off |
-| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them | run X, check_floorplan |
-| SLVT share | at most 28% of cells | run Z: 4.1% (6,997 of 172,599) in the flow's count; run X: 3.39% (5,925 of 174,997) | runs Z and X, check_vt |
-| scan | 16 chains | 16 chains of 1,508 to 1,509 flops traced, and all 16 shift a pattern on the routed netlist | run X, scripts/scan_shift_test |
-| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run X, check_slices |
+| NoC bands | a third of the M7 tracks | 1,608 of 4,824 tracks in six bands, no signal wire in them (174,662 routed signal nets) | run Z, check_floorplan |
+| SLVT share | at most 28% of cells | 4.05% routed (6,997 of 172,599) | run Z, check_vt |
+| scan | 16 chains | 16 chains of 1,508 to 1,509 flops traced, and all 16 shift a pattern on the routed netlist | run Z, scripts/scan_shift_test |
+| lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run Z, check_slices |
 | power | on the workload | 103.5 mW at TT (SRAMs as an estimate); run W 103.5 mW | run X |
 | static IR drop | 2% per rail | VDD 1.66%, VSS 1.84% (estimates, with 2.5 mW a macro) | run X |
 | coverage | 90% lines and branches | 100% lines (1,355 of 1,355), 100% branches (468 of 468) on the RTL of commit 2084ab4 | sign-off coverage, runs/bench.rst |
 | mutants | 85% of 30, 70% of 20 control | 90% and 80% on the RTL of commit 2084ab4 | sign-off mutants, runs/bench.rst |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run X, sign-off gatesim |
-| four-state | no unknown control output after reset | 1,215 samples on run X's routed netlist, 0 unknown | run X, scripts/four_state_test |
+| four-state | no unknown control output after reset | 1,214 samples on run Z's routed netlist, 0 unknown | run Z, scripts/four_state_test |
 
 ## What is closed and what is open
 
@@ -127,8 +127,9 @@ Open:
   setup by sizing alone, which did not move the worst path, and has no
   clock step; the routed round's clock step delayed none of these
   registers.
-- **Run Z's sign-off run** and own checks had not ended when this README
-  was written; their figures are not in it.
+- **Run Z's sign-off run** had not ended when this README was written;
+  its figures are not in it. Run Z's own checks (floorplan, slices, Vt
+  share, scan shift, four-state and deadline) passed.
 - A second fix round on run X's fixed block crashed in `repair_timing`
   (the global router's callbacks, from a pin swap and from a rebuffer),
   not explained.
