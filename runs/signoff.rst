@@ -1,11 +1,48 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run X, the fix round on
-run W's routed block, run W, the first from a clean ``make signoff`` to its
+Whole runs of the sign-off command stand here: run Z, the clean build of
+the RTL of commit 2084ab4, run X, the fix round on run W's routed block, run W, the first from a clean ``make signoff`` to its
 end, run T, run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run Z
+-----
+
+Run Z (``runs/route.rst``) is the clean build of commit 2084ab4 in a fresh
+clone with an empty build folder. The sign-off step,
+``signoff run signoff/rbd.toml -j 8 --record --out build/signoff/rbd``,
+started at 06:09 in that clone, which had been moved to commit 4acdaa3
+(tests, documents and records only), as soon as finish had written
+``final.odb`` and ``final.gds``. The views and the own checks ran beside it. At 07:40 the
+checks below had ended, and clocks and routing had not:
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          open      setup -14.1 ps at SS, 24 of 50,609 endpoints, TNS
+                         -172.9 ps, worst
+                         ``u_decision.g_macro[3].u_sram.u_macro/rd_out[5]``
+                         to ``u_decision.line_match[8]/D``; TT +124.1 ps,
+                         FF +166.9 ps; hold passes in both modes at every
+                         corner: +14.7 ps at SS, +8.7 ps at TT, +6.2 ps at
+                         FF; scan shift setup +251.5 ps at SS
+electrical     pass      13 of 13 items
+ir             pass      VDD 1.67%, VSS 1.78% (estimates)
+power          pass      4 of 4 items (estimate)
+lvs, drc       pass      (131 of 651 drc windows drawn)
+others         pass      lock, size, design, structure, bench (16 of 16),
+                         coverage, equiv, grid, gatesim (24 of 24), rtl,
+                         mutants, crossings, macros, parasitics,
+                         placement, corners
+=============  ========  ===================================================
+
+The flow's extraction had read the same worst setup (-14.1 ps) and hold
+at FF (+6.2 ps); the view sessions read -13.5 ps and +12.4 ps at SS,
++138.1 ps and +8.7 ps at TT, and +170.7 ps and +6.2 ps at FF. The mutants
+check caught the same survivors as before (8, 15, 19, 100, 107, 108 and
+109).
 
 Run X
 -----

@@ -43,19 +43,19 @@ global and detailed route, one routed ECO round, the fix round, their
 flavor rounds, finish and views, with the whole sign-off run started once
 finish had written `final.odb` and `final.gds`
 ([runs/route.rst](runs/route.rst)). Every detailed route ended with 0
-markers. On the flow's extraction after the fix round, setup misses by
-14.1 ps at SS (TNS -172.9 ps) on 31 registers of `u_decision`, each at
-the end of a read of the decision macro `g_macro[3]`, whose clock arrives
-121 ps after the capture registers'; hold passes with +6.2 ps. The fix
-round's sizing left the worst path where it was. Run Z's sign-off run had
-not ended when this README was written, so no sign-off figure of the
-current RTL is given here.
+markers. Its sign-off run reads setup -14.1 ps at SS on 24 endpoints
+(TNS -172.9 ps), all registers of `u_decision` at the end of a read of
+the decision macro `g_macro[3]`, whose clock arrives 121 ps after the
+capture registers'. The fix round's sizing left that path where it was.
+Hold passes in both modes at every corner (+6.2 ps at FF), and lvs, drc,
+electrical, ir, power, crossings, equiv, gatesim, bench, coverage,
+mutants and the rest passed; clocks and routing had not ended when this
+README was written ([runs/signoff.rst](runs/signoff.rst)).
 
-The table gives the sign-off figures of run X, the last whole sign-off
-run, whose RTL is the one before commit 2084ab4, unless a row names run
-Z. [runs/signoff.rst](runs/signoff.rst) holds the sign-off figures of each
-run. Run X read `SIGNOFF FAIL` with 25 checks passing: setup missed by
-1.7 ps at SS on one endpoint, and every other check passed.
+The table gives run Z's figures where its sign-off run, flow or own
+checks gave them, and otherwise those of run X, the last whole sign-off
+run to its end, whose RTL is the one before commit 2084ab4. Run X read
+`SIGNOFF FAIL` with 25 checks passing and setup 1.7 ps short at SS.
 
 The RTL was frozen at commit 364314b. Five changes have been made since,
 each for a failing test or a miss read in a report: commits 16d1c7c and
@@ -67,12 +67,12 @@ selects the contexts' data, and commit 2084ab4 makes the two mends above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | run Z on the flow's extraction: -14.1 ps, TNS -172.9 ps (31 `u_decision` registers after reads of `g_macro[3]`); run X at sign-off: -1.7 ps on 1 endpoint, TT +106.3 ps, FF +154.2 ps | runs Z and X, runs/route.rst, runs/signoff.rst |
-| hold | 8 ps uncertainty, SRAM inputs 50 ps | run Z on the flow's extraction: +6.2 ps; run X at sign-off: passes at every corner in both modes, +0.5 ps at FF, +9.0 ps at TT, +19.4 ps at SS | runs Z and X |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -14.1 ps at SS on 24 endpoints, TNS -172.9 ps (`u_decision` registers after reads of `g_macro[3]`); TT +124.1 ps, FF +166.9 ps; run X -1.7 ps | run Z, runs/signoff.rst |
+| hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at every corner in both modes: +6.2 ps at FF, +8.7 ps at TT, +14.7 ps at SS | run Z |
 | clocks | port skew 50 ps, clock slew 60 ps at TT | passes: clock slew 49.8 ps at TT, port skew 41.8 ps at SS; run W 63.5 ps of clock slew | run X |
-| electrical | Liberty and SDC limits | passes: worst slew 290.2 ps at SS (at most 320), capacitance within limits, every output port buffered; run W had 7 slew pins and `bnd_tvalid` unbuffered | run X |
+| electrical | Liberty and SDC limits | passes, 13 of 13 items | run Z |
 | routing | no overflow, then detailed route clean | run Z: 0 overflow at global route, 0 DRC markers after the detailed route (55 min on 10 threads), the routed round's route (56 min) and the fix round's route of 58 nets (19 min); run X at sign-off: 0 opens and 0 shorts in 177,125 signal nets | runs Z and X, runs/route.rst |
-| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run X |
+| DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run Z |
 | throughput | 70 cycles per 1,024-column row | 70 (22 at 256 and 16 columns) | sign-off bench |
 | deadline | four 768-row maps in 300,000 cycles | 215,090 cycles on the RTL of commit 2084ab4 and on run Z's routed netlist | tests/deadline.sh, run Z |
 | size | about 50,000 placed instances, ceiling 100,000 | run Z: 143,918 at placement and 172,599 routed (taps and fill aside); run X: the sign-off size check passes 1.336e+05 logic cells (buffers and ties aside) at its bar of 150,000 | runs Z and X |
@@ -82,10 +82,10 @@ selects the contexts' data, and commit 2084ab4 makes the two mends above.
 | scan | 16 chains | 16 chains of 1,508 to 1,509 flops traced, and all 16 shift a pattern on the routed netlist | run Z, scripts/scan_shift_test |
 | lane slices | every scorer and DP pipeline register at its place | 8,727 of 8,727 at their sites in the routed database | run Z, check_slices |
 | power | on the workload | 103.5 mW at TT (SRAMs as an estimate); run W 103.5 mW | run X |
-| static IR drop | 2% per rail | VDD 1.66%, VSS 1.84% (estimates, with 2.5 mW a macro) | run X |
-| coverage | 90% lines and branches | 100% lines (1,355 of 1,355), 100% branches (468 of 468) on the RTL of commit 2084ab4 | sign-off coverage, runs/bench.rst |
-| mutants | 85% of 30, 70% of 20 control | 90% and 80% on the RTL of commit 2084ab4 | sign-off mutants, runs/bench.rst |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run X, sign-off gatesim |
+| static IR drop | 2% per rail | VDD 1.67%, VSS 1.78% (estimates, with 2.5 mW a macro) | run Z |
+| coverage | 90% lines and branches | 100% lines (1,355 of 1,355), 100% branches (468 of 468) on the RTL of commit 2084ab4 with a 10-cycle core reset; passes in run Z's sign-off run | sign-off coverage, runs/bench.rst |
+| mutants | 85% of 30, 70% of 20 control | 90% and 80% on the RTL of commit 2084ab4; the same survivors in run Z's sign-off run | sign-off mutants, runs/bench.rst |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24, the final netlist included | run Z, sign-off gatesim |
 | four-state | no unknown control output after reset | 1,214 samples on run Z's routed netlist, 0 unknown | run Z, scripts/four_state_test |
 
 ## What is closed and what is open
@@ -118,8 +118,8 @@ Closed:
 
 Open:
 
-- **Setup** on run Z misses by 14.1 ps at SS on the flow's extraction
-  (TNS -172.9 ps, 31 endpoints), all `u_decision.line_match` and
+- **Setup** on run Z misses by 14.1 ps at SS at sign-off (TNS
+  -172.9 ps, 24 endpoints), all `u_decision.line_match` and
   `queue_match` registers after reads of the decision macro
   `g_macro[3]`. That macro's clock comes from a leaf buffer 21.2 um away
   (BUFx12, 98.8 ps) and arrives 121 ps after the capture registers'
@@ -127,8 +127,8 @@ Open:
   setup by sizing alone, which did not move the worst path, and has no
   clock step; the routed round's clock step delayed none of these
   registers.
-- **Run Z's sign-off run** had not ended when this README was written;
-  its figures are not in it. Run Z's own checks (floorplan, slices, Vt
+- **Run Z's sign-off run**: clocks and routing had not ended when this
+  README was written. Run Z's own checks (floorplan, slices, Vt
   share, scan shift, four-state and deadline) passed.
 - A second fix round on run X's fixed block crashed in `repair_timing`
   (the global router's callbacks, from a pin swap and from a rebuffer),
