@@ -15,8 +15,8 @@ clone with an empty build folder. The sign-off step,
 ``signoff run signoff/rbd.toml -j 8 --record --out build/signoff/rbd``,
 started at 06:09 in that clone, which had been moved to commit 4acdaa3
 (tests, documents and records only), as soon as finish had written
-``final.odb`` and ``final.gds``. The views and the own checks ran beside it. At 07:40 the
-checks below had ended, and clocks and routing had not:
+``final.odb`` and ``final.gds``. The views and the own checks ran beside it. At 08:02 the
+checks below had ended, and routing had not:
 
 =============  ========  ===================================================
 check          result    figure or cause
@@ -29,13 +29,14 @@ slack          open      setup -14.1 ps at SS, 24 of 50,609 endpoints, TNS
                          corner: +14.7 ps at SS, +8.7 ps at TT, +6.2 ps at
                          FF; scan shift setup +251.5 ps at SS
 electrical     pass      13 of 13 items
+clocks         pass      16 of 16 items
 ir             pass      VDD 1.67%, VSS 1.78% (estimates)
 power          pass      4 of 4 items (estimate)
 lvs, drc       pass      (131 of 651 drc windows drawn)
 others         pass      lock, size, design, structure, bench (16 of 16),
                          coverage, equiv, grid, gatesim (24 of 24), rtl,
                          mutants, crossings, macros, parasitics,
-                         placement, corners
+                         placement, corners, exceptions, constrained, sdc
 =============  ========  ===================================================
 
 The flow's extraction had read the same worst setup (-14.1 ps) and hold

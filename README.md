@@ -49,7 +49,7 @@ the decision macro `g_macro[3]`, whose clock arrives 121 ps after the
 capture registers'. The fix round's sizing left that path where it was.
 Hold passes in both modes at every corner (+6.2 ps at FF), and lvs, drc,
 electrical, ir, power, crossings, equiv, gatesim, bench, coverage,
-mutants and the rest passed; clocks and routing had not ended when this
+mutants, clocks and the rest passed; routing had not ended when this
 README was written ([runs/signoff.rst](runs/signoff.rst)).
 
 The table gives run Z's figures where its sign-off run, flow or own
@@ -69,7 +69,7 @@ selects the contexts' data, and commit 2084ab4 makes the two mends above.
 |---|---|---|---|
 | core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | -14.1 ps at SS on 24 endpoints, TNS -172.9 ps (`u_decision` registers after reads of `g_macro[3]`); TT +124.1 ps, FF +166.9 ps; run X -1.7 ps | run Z, runs/signoff.rst |
 | hold | 8 ps uncertainty, SRAM inputs 50 ps | passes at every corner in both modes: +6.2 ps at FF, +8.7 ps at TT, +14.7 ps at SS | run Z |
-| clocks | port skew 50 ps, clock slew 60 ps at TT | passes: clock slew 49.8 ps at TT, port skew 41.8 ps at SS; run W 63.5 ps of clock slew | run X |
+| clocks | port skew 50 ps, clock slew 60 ps at TT | passes, 16 of 16 items (run X: clock slew 49.8 ps at TT, port skew 41.8 ps at SS) | run Z |
 | electrical | Liberty and SDC limits | passes, 13 of 13 items | run Z |
 | routing | no overflow, then detailed route clean | run Z: 0 overflow at global route, 0 DRC markers after the detailed route (55 min on 10 threads), the routed round's route (56 min) and the fix round's route of 58 nets (19 min); run X at sign-off: 0 opens and 0 shorts in 177,125 signal nets | runs Z and X, runs/route.rst |
 | DRC, LVS | no error beyond a stock block's | both pass (131 of 651 drc windows drawn) | run Z |
@@ -127,8 +127,8 @@ Open:
   setup by sizing alone, which did not move the worst path, and has no
   clock step; the routed round's clock step delayed none of these
   registers.
-- **Run Z's sign-off run**: clocks and routing had not ended when this
-  README was written. Run Z's own checks (floorplan, slices, Vt
+- **Run Z's sign-off run**: routing had not ended when this README was
+  written, so the run has no verdict here. Run Z's own checks (floorplan, slices, Vt
   share, scan shift, four-state and deadline) passed.
 - A second fix round on run X's fixed block crashed in `repair_timing`
   (the global router's callbacks, from a pin swap and from a rebuffer),
