@@ -218,12 +218,14 @@ SIGNOFF_RECORD ?= --record
 .PHONY: test test-model test-function test-deadline test-four-state test-flow check-placed check-routed \
   test-four-state-routed test-deadline-routed
 
-# The flow's checks run beside the others, each line marked, because synthesis and placement take most of the time.
+# The function checks, the deadline test and the four-state simulation run on the ECO's RTL and bench, which the
+# signed-off block carries. The flow's checks run beside them, each line marked, because synthesis and placement
+# take most of the time.
 test:
 	@mkdir -p build
 	( $(MAKE) --no-print-directory test-flow 2>&1 | sed -u 's/^/flow | /' ) & flow=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory test-model test-function test-deadline test-four-state || status=1; \
+	$(MAKE) --no-print-directory test-model eco-function eco-deadline eco-four-state || status=1; \
 	wait $$flow || { echo "make test: test-flow failed"; status=1; }; \
 	test $$status -eq 0 && echo "make test: all tests passed"; \
 	exit $$status
@@ -247,3 +249,118 @@ CI_FLOW_BUILD := build/ci/flow
 test-flow: synth
 	$(MAKE) check-placed FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_PLACE_QUICK=1
 	$(SIGNOFF) run signoff/rbd.toml --early $(CI_FLOW_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# ECO on the routed block
+# The block signed off is the frozen block above (rtl/, tb/ and the flow as they are) with the change of
+# eco/config_copy.patch, made on the frozen block's routed database by eco/config_copy.tcl. The patch is applied
+# to a copy of rtl/, tb/ and design.json in build/eco/src, which the ECO's synthesis and its sign-off
+# configuration (signoff/rbd_eco.toml) read. FLOW_BUILD must hold the frozen block's stages up to ECO_BASE.
+ECO_BUILD := build/eco
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_PATCH := eco/config_copy.patch
+ECO_BASE := 5_15_vt
+eco_source_inputs := $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v)
+eco_inputs := $(common_inputs) flow/lib/closure.tcl flow/rbd/clock_procs.tcl flow/rbd/eco_routed.tcl flow/rbd/eco_fix.tcl \
+  eco/config_copy.tcl $(FLOW_SDC)
+.PHONY: eco-source eco-synth eco-layout eco-signoff eco-check eco-function eco-deadline eco-four-state
+
+# copy the sources, apply the patch, and point the copy's design.json at the copied files
+$(ECO_BUILD)/src.sha: FORCE
+	$(call stamp,$(eco_source_inputs))
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sha
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb design.json $(ECO_BUILD)/src/
+	patch -d $(ECO_BUILD)/src -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO_BUILD)/src/design.json $(ECO_BUILD)/src > $@
+
+eco-source: $(ECO_BUILD)/design.json
+
+# synthesize the patched RTL
+$(ECO_BUILD)/synth/rbd.v: $(ECO_BUILD)/design.json flow/synth.tcl
+	SYNTH_DESIGN=$(ECO_BUILD)/design.json SYNTH_OUT=$(ECO_BUILD)/synth $(YOSYS) -c flow/synth.tcl
+
+eco-synth: $(ECO_BUILD)/synth/rbd.v
+
+# the ECO round: the patch's logic and the timing edits, listed in one session and made in the next
+# The apply step is the fix round's (eco_fix.tcl), which legalizes the new and changed cells and routes only the
+# nets that changed. The frozen block's database and the files that the own checks read are copied first.
+$(ECO_FLOW)/5_16_eco.sha: $(FLOW_BUILD)/$(ECO_BASE).sha FORCE
+	$(call stamp,$(eco_inputs),$(FLOW_BUILD)/$(ECO_BASE).sha)
+
+$(ECO_FLOW)/5_16_eco.odb: $(ECO_FLOW)/5_16_eco.sha | $(FLOW_BUILD)/$(ECO_BASE).odb
+	@mkdir -p $(ECO_FLOW)/scan
+	cp $(FLOW_BUILD)/$(ECO_BASE).odb $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/slices.tsv $(ECO_FLOW)/
+	cp $(FLOW_BUILD)/scan/chains.tsv $(ECO_FLOW)/scan/
+	FLOW_BUILD=$(ECO_FLOW) FLOW_FIX_FROM=$(ECO_BASE) FLOW_FIX_TO=5_16_eco $(OPENROAD) -no_init -exit eco/config_copy.tcl \
+	  2>&1 | tee $(ECO_FLOW)/5_16_eco.log
+	FLOW_BUILD=$(ECO_FLOW) FLOW_FIX_FROM=$(ECO_BASE) FLOW_FIX_TO=5_16_eco FLOW_FIX_STEP=apply \
+	  $(OPENROAD) -no_init -exit flow/rbd/eco_fix.tcl 2>&1 | tee -a $(ECO_FLOW)/5_16_eco.log
+
+# a flavor round on the ECO's wires
+$(ECO_FLOW)/5_17_vt.sha: $(ECO_FLOW)/5_16_eco.sha FORCE
+	$(call stamp,$(vt_routed_inputs),$(ECO_FLOW)/5_16_eco.sha)
+
+$(ECO_FLOW)/5_17_vt.odb: $(ECO_FLOW)/5_17_vt.sha | $(ECO_FLOW)/5_16_eco.odb
+	FLOW_BUILD=$(ECO_FLOW) FLOW_VT_FROM=5_16_eco FLOW_VT_TO=5_17_vt FLOW_VT_STEP=choose \
+	  $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee $(ECO_FLOW)/5_17_vt.log
+	FLOW_BUILD=$(ECO_FLOW) FLOW_VT_FROM=5_16_eco FLOW_VT_TO=5_17_vt FLOW_VT_STEP=apply \
+	  $(OPENROAD) -no_init -exit flow/rbd/vt_routed.tcl 2>&1 | tee -a $(ECO_FLOW)/5_17_vt.log
+
+# finish and the timing views of the ECO'd block
+$(ECO_FLOW)/final.sha: $(ECO_FLOW)/5_17_vt.sha FORCE
+	$(call stamp,$(finish_inputs),$(ECO_FLOW)/5_17_vt.sha)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.sha | $(ECO_FLOW)/5_17_vt.odb
+	FLOW_BUILD=$(ECO_FLOW) FLOW_FINISH_FROM=5_17_vt $(OPENROAD) -no_init -exit flow/lib/finish.tcl 2>&1 | tee $(ECO_FLOW)/final.log
+
+$(ECO_FLOW)/views.sha: $(ECO_FLOW)/final.sha FORCE
+	$(call stamp,$(views_inputs),$(ECO_FLOW)/final.sha)
+
+$(ECO_FLOW)/views/rbd.lef: $(ECO_FLOW)/views.sha | $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_FLOW)/views
+	for corner in SS TT FF; do \
+	  FLOW_BUILD=$(ECO_FLOW) FLOW_VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/lib/views.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/views/$$corner.log || exit 1; \
+	done
+
+eco-layout: $(ECO_FLOW)/views/rbd.lef
+
+# sign-off of the ECO'd block, then the own checks on it
+eco-signoff:
+	@status=0; \
+	if $(MAKE) eco-synth eco-layout; then \
+	  $(SIGNOFF) run signoff/rbd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rbd_eco || status=1; \
+	  $(MAKE) eco-check || status=1; \
+	else \
+	  status=1; \
+	  echo "make eco-signoff: the ECO'd block was not built, so the sign-off run and the own checks did not run"; \
+	fi; \
+	$(MAKE) eco-deadline eco-four-state || status=1; \
+	exit $$status
+
+# own checks on the ECO'd block, by the same scripts as check-routed
+eco-check: $(ECO_BUILD)/design.json
+	@test -f $(ECO_FLOW)/final.odb -a -f $(ECO_FLOW)/views/rbd.v || { echo "make eco-check: run make eco-layout first"; exit 1; }
+	CHECK_DB=$(ECO_FLOW)/final.odb CHECK_FLOORPLAN_DB=$(ECO_FLOW)/1_floorplan.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(ECO_FLOW)/final.odb CHECK_SLICE_FILE=$(ECO_FLOW)/slices.tsv \
+	  $(OPENROAD) -no_init -exit scripts/check_slices.tcl
+	CHECK_DB=$(ECO_FLOW)/final.odb $(OPENROAD) -no_init -exit scripts/check_vt.tcl
+	scripts/scan_shift_test --netlist $(ECO_FLOW)/views/rbd.v --chains $(ECO_FLOW)/scan/chains.tsv \
+	  --work build/checks/eco_scan_routed
+	FOUR_STATE_BUILD=build/checks/eco_four_state_routed scripts/four_state_test --netlist $(ECO_FLOW)/views/rbd.v
+	DEADLINE_BUILD=build/bench2/eco_deadline_routed tests/deadline.sh --netlist $(ECO_FLOW)/views/rbd.v
+
+# the function checks of the sign-off command on the patched RTL and bench, as CI runs them
+eco-function: $(ECO_BUILD)/design.json
+	$(SIGNOFF) run signoff/rbd_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/eco_function
+
+# the deadline test and the four-state simulation on the patched RTL
+eco-deadline: $(ECO_BUILD)/design.json
+	DESIGN_JSON=$(ECO_BUILD)/design.json DEADLINE_BUILD=build/bench2/eco_deadline tests/deadline.sh
+
+eco-four-state: $(ECO_BUILD)/design.json
+	DESIGN_JSON=$(ECO_BUILD)/design.json FOUR_STATE_BUILD=build/checks/eco_four_state scripts/four_state_test

@@ -190,12 +190,14 @@ routed yet.
      - wrong function
      - The next row's first beat waits max(7, 23 - B) cycles after the
        row's last beat, with B of the row being admitted (for a map's
-       first row, the new map's), so row ends stay at least 22 cycles
-       apart. An RTL assertion checks that walks start at least 18 cycles
-       apart.
+       first row, the new map's, from the configuration that it takes,
+       which holds ``disp_tready`` low for a cycle when it reaches the
+       core), so row ends stay at least 22 cycles apart. An RTL assertion
+       checks that walks start at least 18 cycles apart.
      - stalls, widths and width_change (a 64-column map after a
-       1,024-column one), with that assertion and the source's pacing
-       check in every test
+       1,024-column one, with its setting crossed early and crossing six
+       edges after the wide map's last beat), with that assertion and the
+       source's pacing check in every test
    * - R16
      - A traceback read that matches delay-line words by macro and address
        alone picks up row y+1's first words, which share row y-15's slot

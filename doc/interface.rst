@@ -85,6 +85,8 @@ specification, Framing and errors) and changes nothing else.
 - while the core reset is asserted, and from then until a commit has
   crossed to the core (STATUS bit 2),
 - before a map's first beat, until one of the four map contexts is free,
+  and in the first cycle in which the core holds a newly committed
+  configuration,
 - before a row's first beat, while 32 rows are admitted but not yet
   accepted by the boundary sink, or 40 rows are admitted but not yet taken
   by the fit,

@@ -305,7 +305,10 @@ row's last beat, with B of the row being admitted. For a map's first row
 that is the new map's B, from the configuration that the map takes at its
 first beat. The second rule keeps the ends of consecutive rows at least 22
 cycles apart when the source stalls inside a row, which the
-traceback needs. With the
+traceback needs. Before a map's first beat,
+``disp_tready`` also stays low in the first cycle in which the core holds a
+newly committed configuration, to check the gap against the configuration
+that the map takes. With the
 source always valid and the sink always ready, a 1,024-column row takes
 exactly 70 cycles and a 256-column row 22. Four 768-row maps of 1,024
 columns then take 215,040 cycles, within the 300,000-cycle deadline.

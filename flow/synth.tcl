@@ -39,7 +39,8 @@ set seq_lib [lsearch -inline $cell_libs *_SEQ_[lindex $flavors 0]_*]
 read_liberty -lib {*}$cell_libs {*}$macro_libs
 
 # read the RTL in the order of design.json
-set rtl_files [exec python3 -c "import json; print(' '.join(json.load(open('design.json'))\['files'\]))"]
+set design_file [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]
+set rtl_files [exec python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv\[1\]))\['files'\]))" $design_file]
 read_slang --top $design -D SYNTHESIS --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 

@@ -23,7 +23,7 @@ mkdir -p "$build"
 if [ -z "$netlist" ]; then
 
   # list the RTL in the order of design.json
-  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
   design="$rtl tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v tests/deadline_cells.v"
   defines=""
 
