@@ -171,3 +171,43 @@ Not checked: that ``disp_tready`` is high in every cycle that no rule
 holds it low (only the row-period figures bear on it), and the pacing
 across a core reset. The reset checks assume that the pin moves away from
 clock edges, as the bench always moves it.
+
+Configuration copy at a map start
+---------------------------------
+
+The ECO's patch (``eco/config_copy.patch``) extends ``width_change``. After
+its first check (map 1's setting crossed during map 0, map 1 offered from
+the cycle after map 0's last beat at edge L) the run restarts from both
+resets, has the core copy map 1's set (64 columns, B = 4) at L + 6, and
+offers map 1 from the cycle after L + 6, then, after a second commit, from
+the cycle after L. It measures the copy edge from ``disp_tready`` after a
+first commit with the core idle and fails if the copy, the COMMIT edge or
+map 0's last beat is not where it aims. It reuses the width_change case
+and reads only the ports.
+
+On the frozen RTL (commit 2084ab4) the first check gives 19 cycles and
+the first copy round 7, where 19 are due:
+
+.. code-block:: text
+
+   ERROR: beat 2048, first of a 4-beat row, taken 7 cycles after the last beat of the row before, at least 19 due (cycle 5892)
+   commit_pacing: map 1's first beat taken 7 cycles after map 0's last beat, at least 19 due
+   [5915000] %Error: rbd_decision.sv:416: Assertion failed in rbd_tb.dut.u_decision: 'assert' failed.
+
+The assertion stops the run before the second round. The same two rounds,
+run on the frozen RTL as a test of their own with Verilator's error limit
+raised, both gave 7 cycles, and map 0's boundary beat of row 15 came out
+at column 24 where 26 is due. On
+the RTL with the patch all three gaps are 19 and the run passes in 1.0 s
+(10,307 core cycles). ``make eco-function`` (``signoff run
+signoff/rbd_eco.toml --only lock,design,bench,coverage,mutants -j 4`` on
+the patched copy) passed: bench 16 of 16 items, 100% of lines (1,356 of
+1,356) and branches (468 of 468), mutants 90% and 80% with the same
+survivors (8, 15, 19, 100, 107, 108 and 109). The deadline test (215,090
+cycles) and the four-state simulation (1,214 samples, 0 unknown) pass on
+the patched RTL (``make eco-deadline eco-four-state``).
+
+The round that offers map 1 from the cycle after L has run only on the
+patched RTL to its end. The run's last line counts only the second part's
+four results; the first part's results and beats are checked before the
+restart.

@@ -204,6 +204,18 @@ signal nets and none above M7 or on M7 inside a band.
 Open items
 ----------
 
+- On run Z1's routed database and netlist (the ECO of run Z, ``runs/eco.rst``),
+  ``make eco-check`` passed the floorplan check (44 items, 174,716 routed
+  signal nets, none above M7 or on M7 inside a band), the slice check
+  (8,727 of 8,727 in place), the Vt check (SLVT 4.09%, 7,059 of 172,653
+  cells), the scan shift of all 16 chains (1,508 to 1,509 flops) and the
+  four-state test (1,214 samples, none unknown). The deadline test on the
+  routed netlist then stopped in its build: its clock gate model was
+  written for LVT only, and the ECO's read gate is ``ICGx1_ASAP7_75t_R``.
+  The test now writes that model for each flavor in the netlist, as it
+  does the sequential ones, and on run Z1's netlist it gave 215,090 cycles (DEADLINE PASS). On
+  the patched RTL ``make eco-deadline eco-four-state`` gave 215,090 cycles
+  and 1,214 samples with none unknown.
 - The slice, Vt, floorplan, scan shift, four-state and deadline checks
   ran on run Z's routed database and netlist (the RTL of commit 2084ab4,
   ``runs/route.rst``), by ``make check-routed test-deadline

@@ -37,14 +37,14 @@ else
   }
   echo "deadline: netlist $netlist, $(grep -c -E '^ *[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) ' "$netlist") cells"
 
-  # Write the kit's combinational models, and own sequential ones, once for each threshold voltage in the
-  # netlist. The kit has Verilog for RVT only, and the other flavors have the same functions under their own
-  # suffix. The own sequential models are written for LVT.
+  # Write the kit's combinational models, and own sequential and clock gate ones, once for each threshold
+  # voltage in the netlist. The kit has Verilog for RVT only, and the other flavors have the same functions under
+  # their own suffix. The own models are written for LVT.
   kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
   : > "$build/cells.v"
   : > "$build/sequential.v"
   for flavor in $(grep -o -E '_ASAP7_75t_(L|R|SL) ' "$netlist" | sort -u | sed 's/^_ASAP7_75t_//'); do
-    sed "s/_ASAP7_75t_L\b/_ASAP7_75t_$flavor/g" tb/models/asap7_sequential.v >> "$build/sequential.v"
+    sed "s/_ASAP7_75t_L\b/_ASAP7_75t_$flavor/g" tb/models/asap7_sequential.v tests/deadline_cells.v >> "$build/sequential.v"
     for group in SIMPLE INVBUF AO OA; do
       sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavor/g" "$kit/asap7sc7p5t_${group}_RVT_TT_201020.v" >> "$build/cells.v" || {
         echo "deadline: the kit's $group models were not found in $kit"
@@ -62,7 +62,7 @@ else
   # guard skips the tables, which only the kit's sequential cells use. Own models replace those.
   defines=$(grep -o -E '^`define _udp_def_[A-Za-z0-9_]+' "$build/cells.v" | sort -u | sed 's/^`define /-D/' | tr '\n' ' ')
   design="$netlist $build/cells.v $build/sequential.v tb/models/fakeram7_64x256.v
-    tb/models/fakeram_256x64.v tests/deadline_cells.v"
+    tb/models/fakeram_256x64.v"
 fi
 
 # build the test
