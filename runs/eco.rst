@@ -58,9 +58,9 @@ macro                       read slack  input slack  clock arrival (SS)
 ``u_decision.g_macro[3]``   -14.1 ps    +14.8 ps     694.8 ps
 ==========================  ==========  ===========  =====================
 
-All 38 registers on ``u_decision.read_clock`` had at least 14.8 ps of
-setup slack on the paths they launch and 34.4 ps of hold slack. The SRAM
-clocks come from two 15-load and 9-load register leaves 75 to 90 um away,
+At SS, all 38 registers on ``u_decision.read_clock`` had at least 14.8 ps
+of setup slack on the paths they launch and 34.4 ps of hold slack. The SRAM
+clocks come from a 9-load and a 15-load register leaf 75 to 110 um away,
 and a larger SRAM clock buffer loads its leaf: with ``clkbuf_sram_4`` at
 BUFx24 (SLVT), ``g_macro[3]`` read -0.1 ps, but ``g_macro[1]``, on the same
 leaf, went to -17.2 ps. So the round delays the read clock instead. The

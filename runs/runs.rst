@@ -364,3 +364,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 at global route
      - 0 router markers after each detailed route
      - not recorded
+   * - run Z1, the configuration-copy ECO on run Z's 5_15_vt (eco.rst, signoff.rst)
+     - ECO round and its flavor round, finish, views, whole sign-off runs
+     - 172,653 routed
+     - +5.3 (sign-off, SS); +5.3 on the flow's extraction
+     - 0 (sign-off)
+     - passes (+1.3 ps at FF, sign-off)
+     - 0 (incremental)
+     - 0 router markers (102 nets routed); sign-off routing, drc and lvs pass
+     - 23,864 cells (sign-off)
