@@ -9,12 +9,12 @@ and SPEF.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/flow/views/`` from the
-routed database. The block is routed, and the current views and sign-off
-figures come from run X (the run records, Whole sign-off run of rbd,
-Run X). On that block every sign-off check passes except slack, where
-setup misses by 1.7 ps at SS on one endpoint, so the block is not signed
-off.
+The block is run Z1, an ECO on the routed database of run Z (the run
+records, Run Z1: the configuration-copy ECO on run Z). ``make eco-layout``
+writes every view into ``build/eco/flow/views/`` from its routed database,
+and the sign-off figures below come from its whole sign-off run (the run
+records, Whole sign-off run of rbd, Run Z1). That run read
+``SIGNOFF PASS``, so the block is signed off.
 
 ================== ==========================================================
 View               Use
@@ -165,9 +165,9 @@ pairs are the fewest that a 100 um pitch allows.
 Drop
 ~~~~
 
-The sign-off IR check of run X read a static drop of 1.66% on VDD and
-1.84% on VSS, within the 2% limit, on the routed block with the feed
-above. The power check of the same run read 103.5 mW at the typical corner
+The sign-off IR check of run Z1 read a static drop of 1.67% on VDD and
+1.78% on VSS, within the 2% limit, on the routed block with the feed
+above. The power check of the same run read 102.7 mW at the typical corner
 on the workload. Both figures rest on the estimated power of the SRAM
 macros, so they are estimates.
 

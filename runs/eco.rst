@@ -109,6 +109,6 @@ Weaknesses
 - The ECO's hold repair aimed at 8 ps and the routed block reads 1.3 ps at
   FF, on a path outside the ECO.
 - A clean build of the patched RTL has not been run. ``make eco-layout``
-  rebuilds run Z1 only on run Z's stages (``make finish`` at commit
-  4acdaa3, whose flow and RTL are those of this commit's ``flow/`` and
-  ``rtl/``).
+  rebuilds run Z1 only on run Z's stages. The stage scripts and ``rtl/``
+  are those that built run Z, the stamps of run Z's stages match them, and
+  ``flow/synth.tcl`` of this commit gives run Z's netlist byte for byte.

@@ -1,11 +1,59 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run Z, the clean build of
-the RTL of commit 2084ab4, run X, the fix round on run W's routed block, run W, the first from a clean ``make signoff`` to its
+Whole runs of the sign-off command stand here: run Z1, the ECO of run Z,
+run Z, the clean build of the RTL of commit 2084ab4, run X, the fix round on run W's routed block, run W, the first from a clean ``make signoff`` to its
 end, run T, run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run Z1
+------
+
+Run Z1 (``runs/eco.rst``) is the ECO of run Z, judged by
+``signoff run signoff/rbd_eco.toml -j 8 --record --out build/signoff/rbd_eco``
+from 10:28 to 12:32 here, started once finish had written ``final.odb``
+and ``final.gds``, with the views and the own checks beside it. It read
+``SIGNOFF FAIL`` with 28 checks passing. The one failing item was the
+pending list's: setup and hold passed at every corner, so nothing failed
+under the pending row for slack, and the check asked for the row to go
+(``fail pending/*: nothing fails under the pending row rbd:slack: remove
+the row``). The row was removed (commit 84fb1d3), and a second whole run of the
+same command, in a clean clone of commit 84fb1d3 on the same build with
+``--out build/signoff/rbd_eco2``, from 11:46 to 13:52, read ``SIGNOFF
+PASS``: 29 checks passed, and antenna, rebuilt, levels, faults and record
+had nothing to judge. Its figures equal the first run's, and
+``runs/signoff.csv`` holds them. The table gives the first run's items:
+
+=============  ========  ===================================================
+check          result    figure or cause
+=============  ========  ===================================================
+slack          pass,     setup +5.25 ps at SS, +122.1 ps at TT, +167.8 ps at
+               pending   FF; hold +14.7 ps at SS, +11.5 ps at TT, +1.27 ps
+               row       at FF (the same in scan shift); scan shift setup
+               stale     +251.5 ps at SS
+clocks         pass      16 of 16 items; clock slew 53.3 ps at TT, port skew
+                         31.2 ps at SS on ``core_clk``
+routing        pass      0 opens, 0 shorts, 0 violations in 174,781 signal
+                         nets
+equiv, rtl     pass      against the synthesis of the patched RTL
+frozen         pass      ports, pins, pin order and outline of run Z
+power          pass      102.7 mW at TT (estimate)
+ir             pass      VDD 1.67%, VSS 1.78% (estimates)
+size           pass      1.3418e+05 cells, buffers and ties aside
+lvs, drc       pass      (131 of 651 drc windows drawn)
+others         pass      lock, design, structure, bench (16 of 16),
+                         coverage, grid, gatesim (24 of 24), mutants,
+                         crossings, macros, electrical, parasitics,
+                         placement, corners, exceptions, constrained, sdc,
+                         goals
+=============  ========  ===================================================
+
+Antenna (the kit has none), rebuilt, levels and faults have nothing to
+judge, and record wrote its 17 figures to ``runs/signoff.csv``. The flow's
+extraction had read the same setup (+5.3 ps) and hold (+1.3 ps at FF); the
+view sessions read +4.8 ps and +14.7 ps at SS, +138.1 ps and +11.5 ps at
+TT, and +170.7 ps and +1.3 ps at FF.
 
 Run Z
 -----
@@ -16,7 +64,8 @@ clone with an empty build folder. The sign-off step,
 started at 06:09 in that clone, which had been moved to commit 4acdaa3
 (tests, documents and records only), as soon as finish had written
 ``final.odb`` and ``final.gds``. The views and the own checks ran beside it. At 08:02 the
-checks below had ended, and routing had not:
+checks below had ended, and routing had not. The run ended with its
+session, so it has no verdict:
 
 =============  ========  ===================================================
 check          result    figure or cause
