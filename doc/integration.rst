@@ -14,7 +14,9 @@ records, Run Z1: the configuration-copy ECO on run Z). ``make eco-layout``
 writes every view into ``build/eco/flow/views/`` from its routed database,
 and the sign-off figures below come from its whole sign-off run (the run
 records, Whole sign-off run of rbd, Run Z1). That run read
-``SIGNOFF PASS``, so the block is signed off.
+``SIGNOFF PASS``. The block is not signed off, because its size misses
+the limits' ceiling of 100,000 cells (172,653 routed cells on run Z1, a
+pending row).
 
 ================== ==========================================================
 View               Use

@@ -20,16 +20,17 @@ same image as run Z's, which the ECO changed by 54 cells.
 
 ## Status
 
-The block is **signed off**: run Z1, the ECO of run Z, read `SIGNOFF
-PASS` (29 checks passed, none failed; antenna, rebuilt, levels, faults and
-record had nothing to judge) in its second whole sign-off run, `signoff
-run signoff/rbd_eco.toml -j 8 --record` in a clean clone of commit
-84fb1d3, from 11:46 to 13:52 here. Its first whole run, started at commit
-1549eda on the same build, read `SIGNOFF FAIL` on one item only: every
+The block is **not signed off**, because its size misses the limits'
+ceiling of 100,000 cells (172,653 routed cells on run Z1, the pending row
+`placed_instances`). The whole sign-off run of run Z1, the ECO of run Z,
+read `SIGNOFF PASS` (29 checks passed, none failed; antenna, rebuilt,
+levels, faults and record had nothing to judge): its second whole run,
+`signoff run signoff/rbd_eco.toml -j 8 --record` in a clean clone of
+commit 84fb1d3, from 11:46 to 13:52 here. Its first whole run, started
+at commit 1549eda on the same build, read `SIGNOFF FAIL` on one item only: every
 setup and hold figure passed, so the pending row for slack was stale, and
 commit 84fb1d3 removed it ([runs/signoff.rst](runs/signoff.rst), Run Z1).
-The size of the routed block stays open against the limits' ceiling (a
-pending row that the sign-off command does not judge).
+The sign-off command does not judge the size row.
 
 Setup closes at every corner of both modes: +5.3 ps at SS, +122.1 ps at
 TT and +167.8 ps at FF in func mode, where run Z, the frozen block, read
@@ -38,17 +39,6 @@ at worst (`u_decision.g_line[1].stage_beat[1]` to `g_line[2].stage_beat[1]`,
 a path the ECO did not touch; run Z read +6.2 ps). The ECO delays the
 decision unit's read clock by flavor and speeds up the SRAM address paths
 that then fail ([runs/eco.rst](runs/eco.rst)).
-
-The ECO also mends the configuration copy at a map start. A committed
-configuration that reached the core six edges after a 1,024-column map's
-last beat let a 64-column map start 7 cycles after it, where 19 are due,
-so the new map's row minimum met the wide map's last traceback walk and a
-boundary column of the wide map could come out wrong. `disp_tready` is now
-low, before a map's first beat, in the first cycle in which the core holds
-a newly committed configuration, and the gap is checked against it. The
-extended `width_change` test fails on the frozen RTL (7 cycles and the
-decision unit's assertion) and passes with the patch (19)
-([runs/bench.rst](runs/bench.rst)).
 
 ## The block and how it is built
 
