@@ -12,7 +12,7 @@ FLOW_NETLIST ?= build/synth/rbd.v
 FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
-.PHONY: synth floorplan place check-floorplan picture cts global-route route finish views signoff eco fix FORCE
+.PHONY: synth floorplan place check-floorplan picture cts global-route route finish views signoff frozen-signoff eco fix FORCE
 
 # synthesis
 synth:
@@ -171,17 +171,32 @@ views: $(FLOW_BUILD)/views/rbd.lef
 eco: $(FLOW_BUILD)/$(LAST_ROUTED).odb
 fix: $(FLOW_BUILD)/$(FINISH_FROM).odb
 
-# whole rebuild to GDS and views, the sign-off command and the own checks
-# The sign-off run and the routed checks need the built block; the other steps run even after a failure, and
-# the target fails if any step failed or did not run.
+# whole rebuild of the delivered block, the sign-off command and the own checks
+# The delivered block is the ECO'd one (below). Its sign-off configuration compares it with the frozen block's
+# finished database, so that is built too. The sign-off run and the own checks need the built block; the other
+# steps run even after a failure, and the target fails if any step failed or did not run.
 signoff:
 	@status=0; \
+	if $(MAKE) synth finish eco-synth eco-layout; then \
+	  $(SIGNOFF) run signoff/rbd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rbd_eco || status=1; \
+	  $(MAKE) eco-check || status=1; \
+	else \
+	  status=1; \
+	  echo "make signoff: the block was not built, so the sign-off run and the own checks did not run"; \
+	fi; \
+	$(MAKE) eco-deadline eco-four-state || status=1; \
+	exit $$status
+
+# the same run on the frozen block, before the ECO, which misses setup at SS
+# It records nothing, since runs/signoff.csv holds the delivered block's figures.
+frozen-signoff:
+	@status=0; \
 	if $(MAKE) synth views; then \
-	  $(SIGNOFF) run signoff/rbd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rbd || status=1; \
+	  $(SIGNOFF) run signoff/rbd.toml -j $(SIGNOFF_JOBS) --out build/signoff/rbd || status=1; \
 	  $(MAKE) check-routed || status=1; \
 	else \
 	  status=1; \
-	  echo "make signoff: the block was not built, so the sign-off run and the routed checks did not run"; \
+	  echo "make frozen-signoff: the frozen block was not built, so the sign-off run and the routed checks did not run"; \
 	fi; \
 	$(MAKE) test-deadline test-four-state || status=1; \
 	exit $$status
@@ -327,18 +342,8 @@ $(ECO_FLOW)/views/rbd.lef: $(ECO_FLOW)/views.sha | $(ECO_FLOW)/final.odb
 
 eco-layout: $(ECO_FLOW)/views/rbd.lef
 
-# sign-off of the ECO'd block, then the own checks on it
-eco-signoff:
-	@status=0; \
-	if $(MAKE) eco-synth eco-layout; then \
-	  $(SIGNOFF) run signoff/rbd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rbd_eco || status=1; \
-	  $(MAKE) eco-check || status=1; \
-	else \
-	  status=1; \
-	  echo "make eco-signoff: the ECO'd block was not built, so the sign-off run and the own checks did not run"; \
-	fi; \
-	$(MAKE) eco-deadline eco-four-state || status=1; \
-	exit $$status
+# the delivered block's sign-off, by its older name
+eco-signoff: signoff
 
 # own checks on the ECO'd block, by the same scripts as check-routed
 eco-check: $(ECO_BUILD)/design.json

@@ -70,7 +70,16 @@ The block is run Z1, an ECO on the routed database of run Z:
 - `signoff/rbd_eco.toml` judges run Z1 against the same limits, with
   `build/eco/synth/rbd.v` (the patched RTL's synthesis) for `equiv` and a
   `[frozen]` table that keeps run Z's ports, pin shapes, pin order and
-  outline. `make eco-signoff` runs it and the own checks.
+  outline.
+
+`make signoff` builds and signs off the block as delivered: the frozen
+block to `final.odb` (which the `[frozen]` table reads), the ECO's
+synthesis and layout, `signoff run signoff/rbd_eco.toml` and the own
+checks on the ECO'd block and the patched RTL. `make frozen-signoff` runs
+`signoff/rbd.toml` and the routed checks on the frozen block alone. That
+run reads `SIGNOFF FAIL`, because run Z misses setup at SS by 14.1 ps on
+24 endpoints, the SRAM reads of `u_decision.g_macro[3]` that the ECO
+closes.
 
 No script or patch of an earlier ECO or metal change lies outside the
 build: the routed rounds and the fix round are stages of the frozen flow.
@@ -212,10 +221,11 @@ took 12 minutes here, synthesis and the early sign-off run included.
 | `make cts`, `global-route` | `4_cts.odb`, `5_1_global_route.odb` |
 | `make route`, `eco`, `fix`, `finish`, `views` | detailed route, the ECO rounds on the routed wires (one by default, `5_4_eco.odb`; `LAST_ROUTED=5_7_vt` to `5_13_vt` for two to five, up to `5_12_eco.odb`), a flavor round after each (`5_5_vt.odb` to `5_13_vt.odb`, no routing), the fix round that routes only the nets it changes and its flavor round (`5_14_fix.odb`, `5_15_vt.odb`), `final.odb` and `final.gds`, hand-off views |
 | `make check-routed` | floorplan, slice, Vt, scan shift, four-state and deadline checks on the routed database |
-| `make signoff` | the whole rebuild of the frozen block, the sign-off command and the own checks |
+| `make signoff` | the whole rebuild of the delivered block (the frozen block to `final.odb`, then the ECO), `signoff run signoff/rbd_eco.toml` and the own checks on the ECO'd block and the patched RTL |
+| `make frozen-signoff` | the whole rebuild of the frozen block, `signoff run signoff/rbd.toml` on it (setup fails at SS) and the own checks, with nothing recorded |
 | `make eco-source`, `eco-synth` | the patched copy in `build/eco/src` and its design description, its synthesis `build/eco/synth/rbd.v` |
 | `make eco-layout` | the ECO on the frozen block's `5_15_vt.odb` (`build/eco/flow/5_16_eco.odb`), its flavor round (`5_17_vt.odb`), `final.odb`, `final.gds` and the views in `build/eco/flow` |
-| `make eco-signoff`, `eco-check` | the ECO's synthesis and layout, `signoff run signoff/rbd_eco.toml`, and the own checks on the ECO'd block and RTL |
+| `make eco-check` | the own checks on the ECO'd block and RTL (`make eco-signoff` is another name for `make signoff`) |
 | `make eco-function`, `eco-deadline`, `eco-four-state` | the function checks, deadline test and four-state simulation on the patched RTL |
 
 Each stage reruns only when the content of its inputs changes.
