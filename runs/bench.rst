@@ -211,3 +211,78 @@ The round that offers map 1 from the cycle after L has run only on the
 patched RTL to its end. The run's last line counts only the second part's
 four results; the first part's results and beats are checked before the
 restart.
+
+Transfers cut by a fabric reset
+-------------------------------
+
+A fault that sets ``read_wait`` to 1 in reset (``rtl/rbd_ahb.sv`` line
+117) passed every test. With it, the gate of ``ahb_hrdata`` opens at the
+first edge after the register file's reset ends, and ``ahb_hrdata`` loads
+the register at the captured address, which has no reset. Every read in
+the bench after a reset was taken after that edge and reloaded
+``ahb_hrdata``, so the fault showed only in a read that the reset cuts,
+which no test made. The interface says that such a read returns 0 and
+that such a write has no effect.
+
+``test_resets`` now cuts three transfers after the fabric reset in map 3,
+each with a reset pulse of its own (4 ``fabric_clk`` cycles, the pin
+moved 0.2 ns after an edge): a read of ID taken at the second edge after
+the fall, so still in its wait state at the third, a read of ID taken at
+the third edge, and a write of FIT_K1 (0x11223344) taken at the third
+edge. Each data phase must end at the sixth edge after the rise, each
+read must return 0, and FIT_K1 must read back its reset value 0x00400000.
+The bench's AHB master (``tb/rbd_tb_ahb.sv``) serves these stalls as it
+is (at most 7 wait states).
+
+The bench was run on copies of the RTL with one line of ``rbd_ahb.sv``
+changed (``signoff run --only design,bench -j 4``, a copy of
+``signoff/rbd.toml`` pointing at the copy):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - Bench before
+     - Bench with the cut transfers
+   * - line 117, ``read_wait <= 1'b1``
+     - passes, 16 of 16
+     - fails, ``resets`` only (2 errors)
+   * - line 116, ``write_active <= 1'b1``
+     - fails, ``resets`` (16 errors, the commit sweep after a fabric reset)
+     - fails, ``resets`` (17 errors)
+   * - line 118, ``ahb_hreadyout <= 1'b1``
+     - fails, all 12 runs
+     - fails, all 12 runs
+
+.. code-block:: text
+
+   ERROR: read of ID taken 2 edges after fabric_rst_n fell returned 0x52424431, expected 0 (core cycle 3025)
+   ERROR: read of ID taken 3 edges after fabric_rst_n fell returned 0x52424431, expected 0 (core cycle 3047)
+   BENCH FAIL resets with 2 errors
+
+On the RTL as it is, the frozen bench (``signoff run signoff/rbd.toml
+--only lock,design,bench -j 4``) passes 16 of 16 items, and ``make
+eco-function SIGNOFF_JOBS=4`` on the patched copy, with the patch applied
+without offset or fuzz, passed in 12 minutes 22 seconds:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 739 s
+   figures: bench_row_cycles=70 bench_row_cycles_16=22 bench_row_cycles_256=22 bench_row_cycles_1024=70
+
+Coverage stays at 100% of lines (1,356 of 1,356) and branches (468 of
+468), and the sign-off mutants at 90% (27 of 30) and 80% (16 of 20), with
+the same survivors. The 12 runs take 6.9 s of simulation against the
+limit of 40 s. The gate-level simulations of the sign-off run were not
+run on this bench.
+
+Still not checked: a transfer whose data phase ends at the third edge
+after the fall (the interface does not say whether it counts as in
+progress at that edge), the reset pulse shorter than 4 cycles, a pin that
+changes inside the setup window of an edge, and ``ahb_hrdata`` outside a
+data phase, which the interface leaves open.

@@ -414,12 +414,40 @@
   // ------------------------------------------------------------------
   // resets alone and together, in mid-traffic and across the crossings
   // ------------------------------------------------------------------
+
+  // Take one transfer a number of edges after fabric_rst_n falls, with the pin held low for the reset's minimum
+  // length. Give its read data and the edge, counted from the rise, at which its data phase ended.
+  task automatic cut_transfer(input logic write, input logic [11:0] addr, input logic [31:0] data, input int taken,
+                              output logic [31:0] read_data, output longint end_edge);
+    longint fall_edge;
+    longint rise_edge;
+
+    // start the transfer and the reset pulse together
+    wait_fabric(1);
+    u_ahb.add(1'b1, write, addr, data);
+    fall_edge = u_ahb.edges;
+    fabric_rst_n = 1'b0;
+    fork
+      run_at(fall_edge + taken + 1);
+      begin
+        #(FABRIC_RESET_CYCLES * fabric_period);
+        rise_edge = u_ahb.edges;
+        fabric_release();
+      end
+    join
+
+    // count the end of the data phase from the rise
+    read_data = u_ahb.list_read[0];
+    end_edge = u_ahb.list_edge[0] + longint'(u_ahb.list_waits[0]) - rise_edge;
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] data;
     int accepted;
     int swept_results;
     longint irq_rise;
+    longint end_edge;
     start_test();
 
     // map 0 whole, then core reset alone in the middle of map 1
@@ -481,6 +509,29 @@
     read(STATUS, status);
     if (!status[2])
       fail("core lost its configuration in a fabric reset");
+
+    // Cut a read of ID in its wait state at the third edge after the fall, then a read of ID and a write of FIT_K1
+    // taken at that edge. ahb_hreadyout is high again from the fifth edge after the rise, so each data phase ends
+    // at the sixth.
+    $display("resets: transfers cut by a fabric reset");
+    for (int taken = 2; taken <= 3; taken++) begin
+      cut_transfer(1'b0, ID, '0, taken, data, end_edge);
+      $display("resets: read of ID taken %0d edges after the fall ends %0d edges after the rise with 0x%08h", taken,
+               end_edge, data);
+      if (end_edge != 6)
+        fail($sformatf("read taken %0d edges after fabric_rst_n fell ended %0d edges after the rise, expected 6", taken,
+                       end_edge));
+      if (data !== 32'h0)
+        fail($sformatf("read of ID taken %0d edges after fabric_rst_n fell returned 0x%08h, expected 0", taken, data));
+    end
+    cut_transfer(1'b1, FIT_K1, 32'h1122_3344, 3, data, end_edge);
+    $display("resets: write of FIT_K1 taken 3 edges after the fall ends %0d edges after the rise", end_edge);
+    if (end_edge != 6)
+      fail($sformatf("write taken 3 edges after fabric_rst_n fell ended %0d edges after the rise, expected 6",
+                     end_edge));
+
+    // check that the cut write left the reset value
+    expect_read(FIT_K1, 32'h0040_0000, '1, "FIT_K1 after a write cut by a fabric reset");
 
     // fabric reset held over the end of map 4: its result is kept
     u_source.limit = map_first_beat[4] + map_beats[4];

@@ -133,7 +133,8 @@ Closed:
   patched RTL and on the synthesized and final netlists. Every test checks
   the row pacing at the disparity port, and the reset checks hold
   `disp_tready` and `bnd_tvalid` low from the second core edge after
-  `core_rst_n` falls.
+  `core_rst_n` falls. A read that a fabric reset cuts must return 0 and
+  a cut write must have no effect ([runs/bench.rst](runs/bench.rst)).
 - Sign-off: `SIGNOFF PASS` on run Z1, with setup and hold met at every
   corner in both modes.
 - The build of the frozen block from a clean checkout with an empty build
@@ -180,7 +181,13 @@ Open:
   fit's queue has filled, a map of horizon rows might finish sooner; this
   has not been measured.
 - Not checked by the bench: that `disp_tready` is high in every cycle
-  that no rule holds it low, and the row pacing across a core reset.
+  that no rule holds it low, and the row pacing across a core reset. Of
+  the AHB transfers that a fabric reset cuts, the bench does not check
+  one whose data phase ends at the third edge after the fall (the
+  interface does not say whether it is cut), one cut by a pulse shorter
+  than 4 cycles, or a pin change inside an edge's setup window.
+  `ahb_hrdata` outside a data phase is not checked, since the interface
+  leaves it open.
 
 ## Tools
 
