@@ -142,10 +142,9 @@ Closed:
   this machine, each detailed route ending with 0 markers. The ECO on its
   stages took about an hour to `final.gds` (09:27 to 10:28 here) and the
   views 13 minutes more.
-- CI: `.ci/run` in a clean clone of commit 84fb1d3, with an empty HOME and
-  an empty build folder, passed in 19 minutes 35 seconds beside the
-  second sign-off run; the CI run of the last commit before the ECO passed
-  in 1,118 seconds.
+- CI: `.ci/run` in a clean clone of commit c330076, with an empty HOME,
+  an empty build folder and `SIGNOFF_JOBS=6`, passed in 18 minutes 46
+  seconds beside a clean build of the frozen block.
 
 Open:
 
