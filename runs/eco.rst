@@ -95,6 +95,22 @@ swap. The worst hold path after routing is
 ``u_decision.g_line[1].stage_beat[1]`` to ``g_line[2].stage_beat[1]``
 (+1.27 ps at FF, through ``hold33199``), which the ECO did not touch.
 
+Run Z2: the ECO again under make signoff
+----------------------------------------
+
+Run Z2 (``runs/route.rst``, Run Z2) rebuilt the frozen block in a clean
+clone, and ``make signoff`` at commit 15d621e ran the ECO on its stages
+in ``build/eco`` from 14:59: the patched source and its synthesis
+(15:04), the ECO session and the route of its changed nets (5_16_eco,
+15:34; 102 nets changed, 13 min 22 s of detailed route, 0 markers), the
+flavor round (5_17_vt, 15:40; no swap), finish (``final.odb`` 15:43,
+``final.gds`` 15:52) and the views (16:02). It printed run Z1's figures
+line for line: -14.1 ps before the ECO, -13.1 ps after the read clock
+delay, the same -712.3 ps and -768.4 ps after the flavor swaps, +5.2 ps
+after setup repair, hold +8.1 ps on the estimate, and once routed setup
++5.3 ps and hold +1.3 ps on the flow's extraction; 172,653 cells, SLVT
+4.1% (7,059). Its sign-off run is ``runs/signoff.rst``, Run Z2.
+
 Weaknesses
 ----------
 

@@ -373,3 +373,12 @@ detail; its figures after routing come from the sign-off run.
      - 0 (incremental)
      - 0 router markers (102 nets routed); sign-off routing, drc and lvs pass
      - 23,864 cells (sign-off)
+   * - run Z2, make synth finish in a clean clone of 84a247f, then make signoff at 15d621e on its stages (route.rst, eco.rst, signoff.rst)
+     - synthesis to GDS of the frozen block, then the ECO, views and whole sign-off run (SIGNOFF PASS)
+     - 172,599 frozen, 172,653 after the ECO
+     - -14.1 frozen (flow's extraction); +5.3 after the ECO (sign-off, SS)
+     - 0 after the ECO (sign-off)
+     - passes (+1.3 ps at FF, sign-off)
+     - 0 at global route
+     - 0 router markers after each detailed route and the ECO's; sign-off routing, drc and lvs pass
+     - 23,864 cells (sign-off)

@@ -1,11 +1,50 @@
 Whole sign-off run of rbd
 =========================
 
-Whole runs of the sign-off command stand here: run Z1, the ECO of run Z,
+Whole runs of the sign-off command stand here: run Z2, ``make signoff``
+from a clean clone, run Z1, the ECO of run Z,
 run Z, the clean build of the RTL of commit 2084ab4, run X, the fix round on run W's routed block, run W, the first from a clean ``make signoff`` to its
 end, run T, run R, run O6, run O2, the first after
 the ECO round on the routed wires, run N, run M, run K, and run E, the
 first routed block. Run O's run was stopped at lvs (``runs/route.rst``).
+
+Run Z2
+------
+
+Run Z2 (``runs/route.rst`` and ``runs/eco.rst``, Run Z2) is ``make
+signoff`` in a clean clone of commit 15d621e whose build folder held only
+the frozen stages that ``make synth finish`` had built from empty at
+commit 84a247f; the frozen flow, constraints, RTL and design description
+are the same at both commits. ``make signoff`` synthesized the same
+netlist, kept every frozen stage by its content stamp, built the ECO's
+synthesis, layout and views, and ran ``signoff run signoff/rbd_eco.toml
+-j 8 --record --out build/signoff/rbd_eco`` from 16:02 to 17:25 here. It
+read ``SIGNOFF PASS``: 28 checks passed, none failed, and lock, antenna,
+rebuilt, levels, faults and record had nothing to judge. Lock had no
+locked copy beside that clone to compare with, where run Z1's second run
+had one and passed it; the clone's ``signoff/rbd.limits.toml`` is the
+committed copy. The bench check ran the bench of commit 15d621e, with the
+checks of transfers cut by a fabric reset (``runs/bench.rst``), and
+passed 16 of 16.
+
+Every figure equals run Z1's: setup +5.25 ps at SS, +122.1 ps at TT and
++167.8 ps at FF; hold +14.7 ps at SS, +11.5 ps at TT and +1.27 ps at FF
+(the same in scan shift); scan shift setup +251.5 ps at SS; clock slew
+53.3 ps at TT and port skew 31.2 ps at SS on ``core_clk``; 0 opens and 0
+shorts in 174,781 signal nets; 102.7 mW at TT; IR drop VDD 1.67% and VSS
+1.78%; 1.3418e+05 cells at the size check; mutants 90% (27 of 30) and
+80% (16 of 20) with the same survivors; gate-level simulation 24 of 24.
+The 17 figures that record wrote to the clone's ``runs/signoff.csv`` are
+the same as the committed file's, byte for byte.
+
+``make signoff`` then ran the own checks, and each passed: on run Z2's
+ECO'd block the floorplan check (44 passed, 0 failed), slices (8,727 in
+place), SLVT share 4.09% (7,059 of 172,653), 16 of 16 scan chains traced
+and shifted, four-state 0 unknown of 1,214 samples and the deadline test
+215,090 cycles on the routed netlist; on the patched RTL the deadline
+test 215,090 cycles and four-state 0 unknown of 1,214 samples. The whole
+``make signoff`` ended with status 0 at 17:36, 2 hours 38 minutes after
+it started.
 
 Run Z1
 ------

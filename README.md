@@ -32,6 +32,14 @@ setup and hold figure passed, so the pending row for slack was stale, and
 commit 84fb1d3 removed it ([runs/signoff.rst](runs/signoff.rst), Run Z1).
 The sign-off command does not judge the size row.
 
+`make signoff` in a clean clone of commit 15d621e (run Z2) rebuilt the
+same block and read `SIGNOFF PASS` (28 checks passed, none failed), and
+every own check passed; it ended with status 0. Its build folder held
+only the frozen stages that `make synth finish` had built from empty in
+that clone at commit 84a247f, with the same flow, constraints and RTL.
+In that clone the lock check had no locked copy to compare with and
+reported nothing to judge ([runs/signoff.rst](runs/signoff.rst), Run Z2).
+
 Setup closes at every corner of both modes: +5.3 ps at SS, +122.1 ps at
 TT and +167.8 ps at FF in func mode, where run Z, the frozen block, read
 -14.1 ps at SS on 24 endpoints. Hold passes at every corner, +1.3 ps at FF
@@ -96,7 +104,8 @@ reset. The ECO's patch is the sixth.
 
 The figures are run Z1's, from its whole sign-off run (the second run,
 [runs/signoff.rst](runs/signoff.rst)), the flow and the own checks, at
-commit 84fb1d3; the first run gave the same figures.
+commit 84fb1d3; the first run and run Z2's `make signoff` (commit
+15d621e) gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -139,9 +148,14 @@ Closed:
   corner in both modes.
 - The build of the frozen block from a clean checkout with an empty build
   folder: run Z (commit 2084ab4) in 5 hours 35 minutes to `final.odb` on
-  this machine, each detailed route ending with 0 markers. The ECO on its
-  stages took about an hour to `final.gds` (09:27 to 10:28 here) and the
-  views 13 minutes more.
+  this machine, each detailed route ending with 0 markers. Run Z2 (commit
+  84a247f, the same flow and RTL) built it again in 4 hours 33 minutes to
+  `final.odb` and 4 hours 44 minutes to `final.gds`, with every stage
+  figure that run Z's record lists the same
+  ([runs/route.rst](runs/route.rst), Run Z2). The ECO on its stages took
+  about an hour to `final.gds` (09:27 to 10:28 here) and the views 13
+  minutes more; in run Z2's `make signoff`, `final.gds` came 53 minutes
+  and the views 63 minutes after it started.
 - CI: `.ci/run` in a clean clone of commit c330076, with an empty HOME,
   an empty build folder and `SIGNOFF_JOBS=6`, passed in 18 minutes 46
   seconds beside a clean build of the frozen block.
@@ -172,8 +186,16 @@ Open:
 - A second fix round on run X's fixed block crashed in `repair_timing`
   (the global router's callbacks, from a pin swap and from a rebuffer),
   not explained.
-- **Build time**: the frozen build takes 5 hours 35 minutes to finish,
-  the ECO about an hour more, and the sign-off run about 2 hours.
+- **Build time**: the frozen build took 5 hours 35 minutes to finish on
+  run Z and 4 hours 33 minutes on run Z2, the ECO about an hour more, and
+  the sign-off run 2 hours 4 minutes (run Z1) and 1 hour 23 minutes (run
+  Z2).
+- **`make signoff` from an empty build folder in one command**: not run to
+  its end. Run Z2 ran `make synth finish` from empty at commit 84a247f and
+  then `make signoff` at commit 15d621e on those stages, which it kept by
+  their content stamps. Whether run Z2's databases equal run Z's and run
+  Z1's bit for bit was not checked, since those are not on this machine;
+  the printed figures are the same.
 - The clock range of the specification (`fabric_clk` no slower than 34
   `core_clk` periods) assumes that results of one camera pair are at
   least 352 core cycles apart, the input's pace for 16-row maps. Once the
